@@ -1,0 +1,74 @@
+// Bank arbiters, grant throttle and the crossbar onto the bitmap bank pins.
+module wpf_crossbar (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] head_request,     // port p in [8p+7:8p], one bit per bank
+  input  logic [31:0] head_word,
+  input  logic [3:0]  marked_count,
+  input  logic [3:0]  select_valid,
+  input  logic [3:0]  payload_valid,
+  input  logic        clear_write,
+  input  logic [7:0]  clear_word,
+  input  logic [7:0]  bitmap_request,
+  input  logic        bitmap_write,
+  input  logic [7:0]  bitmap_word,
+  input  logic [31:0] bitmap_wdata,
+  output logic [3:0]  grant,
+  output logic [7:0]  bank_enable,
+  output logic [7:0]  bank_write,
+  output logic [63:0] bank_address,
+  output logic [31:0] bank_wdata
+);
+
+  // GRANT THROTTLE
+  // Grants stop while the marked queue and the two lookup stages could hold
+  // more than eight events, so that four more always fit in twelve entries.
+  logic [4:0] in_flight;
+  logic       throttle;
+
+  assign in_flight = 5'(marked_count)
+                   + 5'(select_valid[0]) + 5'(select_valid[1]) + 5'(select_valid[2]) + 5'(select_valid[3])
+                   + 5'(payload_valid[0]) + 5'(payload_valid[1]) + 5'(payload_valid[2]) + 5'(payload_valid[3]);
+  assign throttle = in_flight > 5'd8;
+
+  // BANK ARBITERS
+  logic [7:0][3:0] bank_grant;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [3:0] request;
+
+    for (genvar port = 0; port < 4; port++) begin : g_port
+      assign request[port] = head_request[8 * port + bank];
+    end
+
+    wpf_bank_arbiter u_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .request(request),
+      .enable (~throttle & ~clear_write & ~bitmap_request[bank]),
+      .grant  (bank_grant[bank])
+    );
+  end
+
+  always_comb begin
+    grant = 4'd0;
+    for (int bank = 0; bank < 8; bank++) begin
+      grant |= bank_grant[bank];
+    end
+  end
+
+  // BANK PINS
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_enable[bank] = clear_write | bitmap_request[bank] | (|bank_grant[bank]);
+      bank_write[bank] = clear_write | (bitmap_request[bank] & bitmap_write);
+      bank_address[8 * bank +: 8] = ({8{clear_write}} & clear_word) | ({8{bitmap_request[bank]}} & bitmap_word);
+      for (int port = 0; port < 4; port++) begin
+        bank_address[8 * bank +: 8] |= {8{bank_grant[bank][port]}} & head_word[8 * port +: 8];
+      end
+    end
+  end
+
+  assign bank_wdata = clear_write ? 32'd0 : bitmap_wdata;
+
+endmodule

@@ -1,0 +1,235 @@
+// Slice registers, counters and bitmap access on the configuration bus.
+module wpf_slice_regs #(
+  parameter int WATCH_ENTRIES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        cfg_req,
+  input  logic                        cfg_we,
+  input  logic [8:0]                  cfg_addr,
+  input  logic [31:0]                 cfg_wdata,
+  output logic                        cfg_ack,
+  output logic [31:0]                 cfg_rdata,
+  input  logic                        clear_done,
+  input  logic [3:0]                  select_valid,
+  input  logic [3:0]                  payload_valid,
+  input  logic [1:0]                  hit_valid,
+  input  logic                        credit_held,
+  input  logic                        lanes_held,
+  input  logic [255:0]                bank_data,
+  output logic [7:0]                  bitmap_request,
+  output logic                        bitmap_write,
+  output logic [7:0]                  bitmap_word,
+  output logic [31:0]                 bitmap_wdata,
+  output logic                        entry_write,
+  output logic [3:0]                  entry_index,
+  output logic [2:0]                  entry_word,
+  output logic [31:0]                 entry_data,
+  input  logic [WATCH_ENTRIES*32-1:0] watch_low,
+  input  logic [WATCH_ENTRIES*32-1:0] watch_high,
+  input  logic [WATCH_ENTRIES*64-1:0] watch_value,
+  input  logic [WATCH_ENTRIES*64-1:0] watch_mask,
+  input  logic [WATCH_ENTRIES*3-1:0]  watch_control
+);
+
+  localparam logic [8:0] ADDRESS_STATUS = 9'h000;
+  localparam logic [8:0] ADDRESS_BITMAP_INDEX = 9'h001;
+  localparam logic [8:0] ADDRESS_BITMAP_DATA = 9'h002;
+  localparam logic [8:0] ADDRESS_EVENTS = 9'h004;
+  localparam logic [8:0] ADDRESS_MARKED = 9'h005;
+  localparam logic [8:0] ADDRESS_HITS = 9'h006;
+  localparam logic [8:0] ADDRESS_STALLS = 9'h007;
+  localparam logic [5:0] FIRST_ENTRY_BLOCK = 6'h08;   // WATCH_LO(0) at 0x040
+
+  // BUS PINS
+  logic        request_pin;
+  logic        write_pin;
+  logic [8:0]  address_pin;
+  logic [31:0] wdata_pin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_pin <= 1'b0;
+    end else begin
+      request_pin <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pin <= cfg_we;
+    address_pin <= cfg_addr;
+    wdata_pin <= cfg_wdata;
+  end
+
+  // COMMAND
+  // The request is held here until the banks are clear, since the bus may
+  // change once its one-cycle request has passed.
+  logic        pending;
+  logic        command_write;
+  logic [8:0]  command_address;
+  logic [31:0] command_wdata;
+  logic        execute;
+
+  wpf_load_register #(
+    .WIDTH(1 + 9 + 32)
+  ) u_command (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (request_pin),
+    .d      ({write_pin, address_pin, wdata_pin}),
+    .q      ({command_write, command_address, command_wdata})
+  );
+
+  assign execute = pending & clear_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (request_pin) begin
+      pending <= 1'b1;
+    end else if (execute) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // DECODE
+  logic       bitmap_access;
+  logic       register_access;
+  logic [5:0] entry_block;
+  logic       entry_access;
+
+  assign bitmap_access = execute & (command_address == ADDRESS_BITMAP_DATA);
+  assign register_access = execute & (command_address != ADDRESS_BITMAP_DATA);
+  assign entry_block = command_address[8:3];
+  assign entry_access = (entry_block >= FIRST_ENTRY_BLOCK) & (entry_block < FIRST_ENTRY_BLOCK + 6'(WATCH_ENTRIES));
+
+  // BITMAP ACCESS
+  // The bank takes the access in the execute cycle ahead of lookups, and
+  // the word is answered at the next edge.
+  logic [10:0] bitmap_index;
+  logic        bitmap_answer;
+  logic [31:0] bitmap_read;
+
+  assign bitmap_request = {8{bitmap_access}} & (8'd1 << bitmap_index[10:8]);
+  assign bitmap_write = command_write;
+  assign bitmap_word = bitmap_index[7:0];
+  assign bitmap_wdata = command_wdata;
+  assign bitmap_read = bank_data[32 * bitmap_index[10:8] +: 32];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bitmap_answer <= 1'b0;
+      bitmap_index <= 11'd0;
+    end else begin
+      bitmap_answer <= bitmap_access;
+      if (bitmap_answer) begin
+        bitmap_index <= bitmap_index + 11'd1;
+      end else if (register_access && command_write && command_address == ADDRESS_BITMAP_INDEX) begin
+        bitmap_index <= command_wdata[10:0];
+      end
+    end
+  end
+
+  // WATCH ENTRY WRITE
+  assign entry_write = register_access & command_write & entry_access;
+  assign entry_index = 4'(entry_block - FIRST_ENTRY_BLOCK);
+  assign entry_word = command_address[2:0];
+  assign entry_data = command_wdata;
+
+  // COUNTERS
+  logic [31:0] events_count;
+  logic [31:0] marked_count;
+  logic [31:0] hits_count;
+  logic [31:0] stalls_count;
+  logic        counter_clear;
+
+  assign counter_clear = register_access & command_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events_count <= 32'd0;
+      marked_count <= 32'd0;
+      hits_count <= 32'd0;
+      stalls_count <= 32'd0;
+    end else begin
+      if (counter_clear && command_address == ADDRESS_EVENTS) begin
+        events_count <= 32'd0;
+      end else begin
+        events_count <= events_count + 32'(select_valid[0]) + 32'(select_valid[1])
+                      + 32'(select_valid[2]) + 32'(select_valid[3]);
+      end
+      if (counter_clear && command_address == ADDRESS_MARKED) begin
+        marked_count <= 32'd0;
+      end else begin
+        marked_count <= marked_count + 32'(payload_valid[0]) + 32'(payload_valid[1])
+                      + 32'(payload_valid[2]) + 32'(payload_valid[3]);
+      end
+      if (counter_clear && command_address == ADDRESS_HITS) begin
+        hits_count <= 32'd0;
+      end else begin
+        hits_count <= hits_count + 32'(hit_valid[0]) + 32'(hit_valid[1]);
+      end
+      if (counter_clear && command_address == ADDRESS_STALLS) begin
+        stalls_count <= 32'd0;
+      end else begin
+        stalls_count <= stalls_count + 32'(credit_held | lanes_held);
+      end
+    end
+  end
+
+  // READ
+  logic [31:0] entry_read;
+  logic [31:0] register_read;
+  logic [3:0]  read_entry;
+
+  assign read_entry = 4'(entry_block - FIRST_ENTRY_BLOCK);
+
+  always_comb begin
+    entry_read = 32'd0;
+    for (int index = 0; index < WATCH_ENTRIES; index++) begin
+      if (read_entry == 4'(index)) begin
+        case (command_address[2:0])
+          3'd0: entry_read = watch_low[32 * index +: 32];
+          3'd1: entry_read = watch_high[32 * index +: 32];
+          3'd2: entry_read = watch_value[64 * index +: 32];
+          3'd3: entry_read = watch_value[64 * index + 32 +: 32];
+          3'd4: entry_read = watch_mask[64 * index +: 32];
+          3'd5: entry_read = watch_mask[64 * index + 32 +: 32];
+          3'd6: entry_read = {29'd0, watch_control[3 * index +: 3]};
+          default: entry_read = 32'd0;
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    case (command_address)
+      ADDRESS_STATUS: register_read = {31'd0, clear_done};
+      ADDRESS_BITMAP_INDEX: register_read = {21'd0, bitmap_index};
+      ADDRESS_EVENTS: register_read = events_count;
+      ADDRESS_MARKED: register_read = marked_count;
+      ADDRESS_HITS: register_read = hits_count;
+      ADDRESS_STALLS: register_read = stalls_count;
+      default: register_read = entry_access ? entry_read : 32'd0;
+    endcase
+  end
+
+  // ANSWER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= register_access | bitmap_answer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bitmap_answer) begin
+      cfg_rdata <= command_write ? 32'd0 : bitmap_read;
+    end else if (register_access) begin
+      cfg_rdata <= command_write ? 32'd0 : register_read;
+    end
+  end
+
+endmodule

@@ -1,0 +1,103 @@
+// Watch entry registers, written one 32-bit word at a time.
+module wpf_watch_entries #(
+  parameter int WATCH_ENTRIES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        write,
+  input  logic [3:0]                  write_entry,
+  input  logic [2:0]                  write_word,
+  input  logic [31:0]                 write_data,
+  output logic [WATCH_ENTRIES*32-1:0] watch_low,
+  output logic [WATCH_ENTRIES*32-1:0] watch_high,
+  output logic [WATCH_ENTRIES*64-1:0] watch_value,
+  output logic [WATCH_ENTRIES*64-1:0] watch_mask,
+  output logic [WATCH_ENTRIES*3-1:0]  watch_control
+);
+
+  // A core reset clears every word, so the gates are opened during reset.
+  logic [31:0] load_data;
+
+  assign load_data = rst_n ? write_data : 32'd0;
+
+  for (genvar index = 0; index < WATCH_ENTRIES; index++) begin : g_entry
+    logic [5:0] load;
+
+    for (genvar word = 0; word < 6; word++) begin : g_word
+      assign load[word] = ~rst_n | (write & (write_entry == 4'(index)) & (write_word == 3'(word)));
+    end
+
+    // RANGE
+    wpf_load_register #(
+      .WIDTH(32)
+    ) u_low (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load[0]),
+      .d      (load_data),
+      .q      (watch_low[32 * index +: 32])
+    );
+
+    wpf_load_register #(
+      .WIDTH(32)
+    ) u_high (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load[1]),
+      .d      (load_data),
+      .q      (watch_high[32 * index +: 32])
+    );
+
+    // VALUE AND MASK
+    wpf_load_register #(
+      .WIDTH(32)
+    ) u_value_low (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load[2]),
+      .d      (load_data),
+      .q      (watch_value[64 * index +: 32])
+    );
+
+    wpf_load_register #(
+      .WIDTH(32)
+    ) u_value_high (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load[3]),
+      .d      (load_data),
+      .q      (watch_value[64 * index + 32 +: 32])
+    );
+
+    wpf_load_register #(
+      .WIDTH(32)
+    ) u_mask_low (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load[4]),
+      .d      (load_data),
+      .q      (watch_mask[64 * index +: 32])
+    );
+
+    wpf_load_register #(
+      .WIDTH(32)
+    ) u_mask_high (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load[5]),
+      .d      (load_data),
+      .q      (watch_mask[64 * index + 32 +: 32])
+    );
+
+    // CONTROL
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        watch_control[3 * index +: 3] <= 3'd0;
+      end else if (write && write_entry == 4'(index) && write_word == 3'd6) begin
+        watch_control[3 * index +: 3] <= write_data[2:0];
+      end
+    end
+  end
+
+endmodule
