@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export NUM_CORES ?= 8
+BUILD := build
+
+-include flow/slice/slice.mk
+-include flow/top/top.mk
+
+.PHONY: bench bench-slice bench-top mutants early ci model signoff
+
+# FUNCTION
+bench: bench-top bench-slice
+
+bench-top:
+	signoff run signoff/wpf_top.toml --only lock,design,bench --out $(BUILD)/signoff/wpf_top.bench
+
+bench-slice:
+	signoff run signoff/wpf_slice.toml --only lock,design,bench --out $(BUILD)/signoff/wpf_slice.bench
+
+mutants:
+	signoff run signoff/wpf_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/wpf_top.mutants
+
+model:
+	python3 model/throughput.py
+
+# EARLY CHECKS
+early: slice-place top-synth
+	signoff run signoff/wpf_slice.toml --early $(BUILD)/wpf_slice/place.odb --out $(BUILD)/signoff/wpf_slice.early
+	signoff run signoff/wpf_top.toml --early $(BUILD)/wpf_top/synth.v --out $(BUILD)/signoff/wpf_top.early
+
+# CI
+ci:
+	scripts/ci_checks.sh

@@ -1,0 +1,86 @@
+{
+  "top": "wpf_slice",
+  "files": [
+    "rtl/common/wpf_sync.sv",
+    "rtl/common/wpf_clock_gate.sv",
+    "rtl/slice/wpf_load_register.sv",
+    "rtl/slice/wpf_port_queue.sv",
+    "rtl/slice/wpf_bank_arbiter.sv",
+    "rtl/slice/wpf_crossbar.sv",
+    "rtl/slice/wpf_bank_ram.sv",
+    "rtl/slice/wpf_bank_clear.sv",
+    "rtl/slice/wpf_lookup.sv",
+    "rtl/slice/wpf_marked_queue.sv",
+    "rtl/slice/wpf_watch_entries.sv",
+    "rtl/slice/wpf_confirm_lane.sv",
+    "rtl/slice/wpf_log_space.sv",
+    "rtl/slice/wpf_log_staging.sv",
+    "rtl/slice/wpf_log_ram.sv",
+    "rtl/slice/wpf_log_fifo.sv",
+    "rtl/slice/wpf_slice_regs.sv",
+    "rtl/slice/wpf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wpf_top_tb",
+    "files": [
+      "rtl/top/wpf_reset.sv",
+      "rtl/top/wpf_timestamp.sv",
+      "rtl/top/wpf_band.sv",
+      "rtl/top/wpf_transport.sv",
+      "rtl/top/wpf_merge.sv",
+      "rtl/top/wpf_trace.sv",
+      "rtl/top/wpf_sequencer.sv",
+      "rtl/top/wpf_regport.sv",
+      "rtl/top/wpf_regblock.sv",
+      "rtl/top/wpf_top.sv",
+      "tb/wpf_tb_pkg.sv",
+      "tb/wpf_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=conflict",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=trigger"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wpf.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/wpf_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_events_per_cycle",
+    "claimed": null
+  }
+}

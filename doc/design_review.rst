@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second set of cases was raised later
+against the plan. Each row below is a fault that held for the plan, the fix
+that went into *Physalis-WPF specification*, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_n`` falls in mid-traffic. ``tap_ready`` is a flop behind the
+       synchronous reset distribution, so it stays 1 for one or more edges
+       and a transfer is taken while the core is in reset. ``reg_ack``,
+       ``trace_valid`` and ``trig_out`` behave alike.
+     - high
+     - The four outputs are cleared from the reset synchronizer's output,
+       and the distributed reset reaches the core at least one edge later
+       (changed again by S1).
+     - ``test=reset_core``, ``test=reset_reg``
+   * - R2
+     - A register read is in flight when ``rst_n`` falls. The acknowledge
+       becomes a short pulse, so a read of reset data may be acknowledged or
+       the request may run twice.
+     - medium
+     - The core side of the crossing is reset by ``reg_rst_n`` brought into
+       ``clk``. A pending request survives a core reset and runs once after
+       the core is out of reset and clear.
+     - ``test=reset_core`` (read and write in flight), ``test=reset_reg``
+   * - R3
+     - Two ports transfer write hits to one bank in one cycle. The one
+       granted later is stamped a cycle late if the record takes the current
+       count.
+     - high
+     - Each event carries the low 16 bits of its tap cycle from the slice
+       input register, and the 48-bit value is rebuilt at the FIFO write. The
+       worst-case wait is derived (below 200 cycles).
+     - every record's timestamp in ``test=workload`` and ``test=conflict``
+   * - R4
+     - Four ports bring marked write hits at edges 0 and 1. Two lanes take
+       them two by two, so the last hit reaches ``trig_out`` after 11 cycles
+       or more.
+     - high
+     - Compare and reduce in one stage, the hit sent from the compare stage,
+       idle path of 8 cycles, 9 for four marked events at once. Sustained
+       bursts are named lane contention and reported.
+     - ``test=latency`` (figures ``trigger_latency_cycles`` and
+       ``lane_burst_latency_cycles``)
+   * - R5
+     - Two ports write watched words at edges 0, 1 and 2. With the hit
+       registered together with its record, the sixth hit leaves at edge 11.
+     - medium
+     - A lane reports its hit when it compares, and only the record waits
+       for staging. Sustained write hits above one per cycle are named log
+       contention.
+     - ``test=latency`` (back-to-back write hits on two ports)
+   * - R6
+     - With 6 queue entries, a credit register and the optional transport
+       stage give a refill time of 7 and 2.81 events per cycle, below 2.9.
+     - medium
+     - 7 entries per port, which keep 3.26 events per cycle up to a refill
+       time of 7.
+     - ``test=workload`` (figure ``slice_events_per_cycle``), model/throughput.py
+   * - R7
+     - A 50 um spine carries 2,704 tap wires and up to 1,024 log wires
+       against about 1,800 tracks, and the channel between slices cannot
+       take a far slice's taps.
+     - high
+     - The merge moves into the spine between the pairs, and the spine and
+       band are sized from track counts (about 90 um and 50 um).
+     - global route of the top at the trial floorplan, congestion map in runs/
+   * - R8
+     - 9,000 scan flops fill the 3,500 um2 planned for 25,000 cells, putting
+       the slice at 63% utilization.
+     - high
+     - The slice outline is sized from flop area and trial synthesis.
+     - trial synthesis counts in runs/, the floorplan check on the placed slice
+   * - R9
+     - One source point per bump at a 50 um pitch overstates the top's drop
+       (2.7% at 1.6 W/mm2) above its 2.0% share.
+     - medium
+     - Each bump is the set of M9 strap points under its 16 um pad, and the
+       drop is budgeted from the full workload power.
+     - signoff ir at both levels and the project's sum of the two drops
+       (not built yet)
+   * - S1
+     - The core alone is reset while the fabric keeps running. ``rst_n``
+       falls 350 ps before an edge, and the asynchronous gate pulls
+       ``tap_ready`` low inside the fabric's 375 ps input window, so fabric
+       flops can disagree on whether the event was taken.
+     - high
+     - Assertion is synchronized too. ``tap_ready``, ``trace_valid`` and
+       ``trig_out`` fall from flops at a clock edge, and the distributed
+       reset follows at least one edge later.
+     - ``test=reset_core`` (outputs change only at clock edges; no transfer
+       while ready is low)
+   * - S2
+     - One port per slice sends a write hit every second cycle. Four slices
+       make two records per cycle against one on the trace, the FIFOs fill,
+       the lanes stall and an uncontended event waits 24 cycles or more.
+     - high
+     - Log space reservation. A credit is returned only while the FIFO and
+       staging have a spare place for every event that credits can still
+       admit, so an admitted event never waits for the trace.
+     - ``test=backpressure`` (latency of admitted events with the trace
+       saturated, no record lost)
+   * - S3
+     - Eight hits can arrive in one cycle. The plan had no rule for hits on
+       entries of two stages in one cycle, or for hits beyond a target.
+     - medium
+     - All hits of one cycle count only for the stage active at its start,
+       surplus hits are dropped, and order means arrival at the hit
+       collection register.
+     - ``test=trigger``
