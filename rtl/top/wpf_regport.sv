@@ -132,11 +132,11 @@ module wpf_regport (
           end
         end
         BUSY: begin
-          if (!core_ready) begin
-            state <= IDLE;
-          end else if (finish) begin
+          if (finish) begin
             state <= ACKNOWLEDGE;
             core_ack <= 1'b1;
+          end else if (!core_ready) begin
+            state <= IDLE;
           end
         end
         default: begin

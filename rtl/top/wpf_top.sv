@@ -1,4 +1,4 @@
-// Physalis-WPF top level: tap capture, transport, log merge, trigger and register port around four slices.
+// Top level of the watchpoint filter, with the four slices.
 module wpf_top (
   // CLOCKS AND RESETS
   input  logic          clk,
