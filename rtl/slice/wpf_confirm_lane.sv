@@ -71,7 +71,7 @@ module wpf_confirm_lane #(
     end else begin
       hit_valid <= match_hit;
       hit_write <= match_write_hit;
-      hit_entry <= match_entry;
+      hit_entry <= match_hit ? match_entry : 4'd0;
       place_free <= lane_valid & ~match_write_hit;
     end
   end

@@ -73,12 +73,40 @@ module wpf_marked_queue (
 
   assign second_slot = rotate(read_slot, 3'd1);
 
+  // READ
+  // The queue is four columns of three entries, slot 4 * row + column. Two
+  // neighbouring slots are always in different columns.
+  localparam int COLUMNS = 4;
+
+  logic [DEPTH-1:0]                    read_window;
+  logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_output;
+  logic [COLUMNS-1:0]                  read_column;
+  logic [COLUMNS-1:0]                  second_column;
+
+  assign read_window = read_slot | second_slot;
+
+  always_comb begin
+    column_output = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      column_output[slot % COLUMNS] |= entry[slot] & {EVENT_WIDTH{read_window[slot]}};
+    end
+  end
+
+  always_comb begin
+    read_column = '0;
+    second_column = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      read_column[slot % COLUMNS] |= read_slot[slot];
+      second_column[slot % COLUMNS] |= second_slot[slot];
+    end
+  end
+
   always_comb begin
     oldest_entry = '0;
     second_entry = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      oldest_entry |= entry[slot] & {EVENT_WIDTH{read_slot[slot]}};
-      second_entry |= entry[slot] & {EVENT_WIDTH{second_slot[slot]}};
+    for (int column = 0; column < COLUMNS; column++) begin
+      oldest_entry |= column_output[column] & {EVENT_WIDTH{read_column[column]}};
+      second_entry |= column_output[column] & {EVENT_WIDTH{second_column[column]}};
     end
   end
 
@@ -130,28 +158,28 @@ module wpf_marked_queue (
   assign lanes_held = (candidate0_valid & ~take0) | (candidate1_valid & take0 & ~take1);
 
   // QUEUE WRITE
-  // Arrivals that no lane takes are stored in port order from the write slot.
-  logic [3:0]                        store;
-  logic [3:0][DEPTH-1:0]             target;
-  logic [DEPTH-1:0]                  entry_load;
-  logic [DEPTH-1:0][EVENT_WIDTH-1:0] entry_input;
+  // Arrivals that no lane takes are stored in port order from the write
+  // slot. At most four neighbouring slots are written, one in each column,
+  // so each column has a single input.
+  logic [3:0]                          store;
+  logic [3:0][DEPTH-1:0]               target;
+  logic [DEPTH-1:0]                    entry_load;
+  logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_input;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       store[port] = payload_valid[port] & (rank[port] >= from_arrivals);
-      target[port] = rotate(write_slot, 3'(rank[port] - from_arrivals));
+      target[port] = {DEPTH{store[port]}} & rotate(write_slot, 3'(rank[port] - from_arrivals));
     end
   end
 
   always_comb begin
     entry_load = '0;
-    entry_input = '0;
+    column_input = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       for (int port = 0; port < 4; port++) begin
-        if (store[port] && target[port][slot]) begin
-          entry_load[slot] = 1'b1;
-          entry_input[slot] |= arrival[port];
-        end
+        entry_load[slot] |= target[port][slot];
+        column_input[slot % COLUMNS] |= arrival[port] & {EVENT_WIDTH{target[port][slot]}};
       end
     end
   end
@@ -163,7 +191,7 @@ module wpf_marked_queue (
       .clk    (clk),
       .scan_en(scan_en),
       .load   (entry_load[slot]),
-      .d      (entry_input[slot]),
+      .d      (column_input[slot % COLUMNS]),
       .q      (entry[slot])
     );
   end

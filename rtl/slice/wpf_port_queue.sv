@@ -183,4 +183,12 @@ module wpf_port_queue (
 
   assign granted_prior = read_bypass ? input_prior : stored_prior;
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(input_valid && count == 3'(DEPTH)))
+        else $error("port queue overflow");
+    end
+  end
+
 endmodule
