@@ -52,12 +52,23 @@ module wpf_band (
   end
 
   // CREDITS AND READY
-  logic [2:0] credit_q    [4];
-  logic [2:0] credit_next [4];
+  // The transfer comes late from the pins, so it only selects between
+  // results prepared from the counter and the returned credit.
+  logic [2:0] credit_q        [4];
+  logic [2:0] credit_returned [4];
+  logic [2:0] credit_next     [4];
+  logic [3:0] ready_next;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      credit_next[p] = credit_q[p] - {2'b00, transfer[p]} + {2'b00, tap_credit[p]};
+      credit_returned[p] = credit_q[p] + {2'b00, tap_credit[p]};
+      if (transfer[p]) begin
+        credit_next[p] = credit_returned[p] - 3'd1;
+        ready_next[p] = credit_returned[p] > 3'd1;
+      end else begin
+        credit_next[p] = credit_returned[p];
+        ready_next[p] = credit_returned[p] != 3'd0;
+      end
     end
   end
 
@@ -68,7 +79,7 @@ module wpf_band (
         ready_q[p] <= 1'b0;
       end else begin
         credit_q[p] <= credit_next[p];
-        ready_q[p] <= (credit_next[p] != 3'd0) && banks_clear;
+        ready_q[p] <= ready_next[p] && banks_clear;
       end
     end
   end

@@ -15,7 +15,11 @@ module wpf_merge (
 );
 
   // READY COUNTS
-  logic [6:0] ready_count [4];   // records in the slice FIFO not yet popped
+  // A pop is taken off the count one cycle after it is issued, and the
+  // arbiter discounts the pop still in flight. The arbiter then starts from
+  // flops and the counters from registered pops.
+  logic [6:0] ready_count [4];   // records in the slice FIFO, less pops applied
+  logic [3:0] available;
   logic [3:0] pop_select;
   logic [1:0] last_pop;
 
@@ -24,8 +28,14 @@ module wpf_merge (
       if (!reset_n) begin
         ready_count[s] <= '0;
       end else begin
-        ready_count[s] <= ready_count[s] + {6'd0, log_push[s]} - {6'd0, pop_select[s]};
+        ready_count[s] <= ready_count[s] + {6'd0, log_push[s]} - {6'd0, log_pop[s]};
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      available[s] = ready_count[s] > {6'd0, log_pop[s]};
     end
   end
 
@@ -37,7 +47,7 @@ module wpf_merge (
     found = 1'b0;
     for (int offset = 1; offset <= 4; offset++) begin
       candidate = last_pop + offset[1:0];
-      if (!found && ready_count[candidate] != 7'd0) begin
+      if (!found && available[candidate]) begin
         pop_select[candidate] = 1'b1;
         found = 1'b1;
       end

@@ -24,24 +24,6 @@ module wpf_sequencer (
 
   localparam logic [4:0] TRIG_CTRL = 5'h02;
 
-  // HIT COLLECTION
-  logic [7:0]  collected_valid;
-  logic [31:0] collected_entry;
-  logic [7:0]  collected_write;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      collected_valid <= '0;
-    end else begin
-      collected_valid <= hit_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    collected_entry <= hit_entry;
-    collected_write <= hit_write;
-  end
-
   // CONFIGURATION
   logic [1:0]  last_stage;
   logic [15:0] stage_target  [4];
@@ -100,34 +82,71 @@ module wpf_sequencer (
     end
   end
 
-  // HIT COUNT FOR THE ACTIVE STAGE
-  logic [15:0] stage_count [4];
-  logic [7:0]  counted;
-  logic [3:0]  hit_total;
-  logic [16:0] count_sum;
-  logic [15:0] target;
+  // HIT COLLECTION
+  // Each hit is decoded against the selection of all four stages ahead of
+  // the collection register, so only the count and the completion test
+  // remain behind it.
+  logic [7:0] selected  [4];
+  logic [7:0] collected [4];   // hits of the cycle selected by each stage
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int h = 0; h < 8; h++) begin
+        selected[k][h] = hit_valid[h]
+                      && stage_slices[k][h / 2]
+                      && stage_entries[k][hit_entry[4*h +: 4]]
+                      && (hit_write[h] ? stage_writes[k] : stage_reads[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!reset_n) begin
+        collected[k] <= '0;
+      end else begin
+        collected[k] <= selected[k];
+      end
+    end
+  end
+
+  // HITS FOR THE ACTIVE STAGE
+  logic [3:0] stage_hits [4];
+  logic [3:0] hit_total;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stage_hits[k] = '0;
+      for (int h = 0; h < 8; h++) begin
+        stage_hits[k] = stage_hits[k] + {3'd0, collected[k][h]};
+      end
+    end
+  end
+
+  assign hit_total = stage_hits[active_stage];
+
+  // COMPLETION
+  // The active stage counts down from its target, taken when it becomes
+  // active, so completion is a 4-bit compare. A target of zero acts as one.
+  logic [15:0] remaining;      // hits the active stage still needs
+  logic [15:0] remaining_less;
+  logic [11:0] remaining_upper_less;
+  logic [4:0]  remaining_low_less;
   logic        complete;
+  logic [15:0] first_target;
+  logic [15:0] next_target;
+  logic [1:0]  next_stage;
 
-  always_comb begin
-    for (int h = 0; h < 8; h++) begin
-      counted[h] = collected_valid[h]
-                && stage_slices[active_stage][h / 2]
-                && stage_entries[active_stage][collected_entry[4*h +: 4]]
-                && (collected_write[h] ? stage_writes[active_stage] : stage_reads[active_stage]);
-    end
-  end
+  assign complete = armed && remaining[15:4] == 12'd0 && hit_total >= remaining[3:0];
 
-  always_comb begin
-    hit_total = '0;
-    for (int h = 0; h < 8; h++) begin
-      hit_total = hit_total + {3'd0, counted[h]};
-    end
-  end
+  assign remaining_low_less = {1'b0, remaining[3:0]} - {1'b0, hit_total};
+  assign remaining_upper_less = remaining[15:4] - 12'd1;
+  assign remaining_less[3:0] = remaining_low_less[3:0];
+  assign remaining_less[15:4] = remaining_low_less[4] ? remaining_upper_less : remaining[15:4];
 
-  // A target of zero completes on the first hit, as a target of one.
-  assign target = (stage_target[active_stage] == 16'd0) ? 16'd1 : stage_target[active_stage];
-  assign count_sum = {1'b0, stage_count[active_stage]} + {13'd0, hit_total};
-  assign complete = armed && count_sum >= {1'b0, target};
+  assign next_stage = active_stage + 2'd1;
+  assign first_target = (stage_target[0] == 16'd0) ? 16'd1 : stage_target[0];
+  assign next_target = (stage_target[next_stage] == 16'd0) ? 16'd1 : stage_target[next_stage];
 
   // SEQUENCER STATE
   logic arm;
@@ -139,30 +158,54 @@ module wpf_sequencer (
     if (!reset_n) begin
       armed <= 1'b0;
       active_stage <= '0;
+      remaining <= '0;
       trig_q <= 1'b0;
     end else if (arm) begin
       armed <= 1'b1;
       active_stage <= '0;
+      remaining <= first_target;
       trig_q <= 1'b0;
     end else if (complete) begin
       if (active_stage >= last_stage) begin
         armed <= 1'b0;
         trig_q <= 1'b1;
       end else begin
-        active_stage <= active_stage + 2'd1;
+        active_stage <= next_stage;
+        remaining <= next_target;
       end
+    end else if (armed) begin
+      remaining <= remaining_less;
     end
   end
 
-  // Hits beyond the target are dropped, so a completed stage keeps exactly
-  // its target. Arming clears every count, and a stage that has not yet
-  // been active in the run reads 0.
+  // STAGE COUNTS
+  // The counts follow one cycle behind the sequencer to keep the adders off
+  // its path. A completing stage adds only what it still needed, so hits
+  // beyond the target are dropped. Arming clears every count.
+  logic        count_pending;
+  logic [1:0]  count_stage;
+  logic [3:0]  count_add;
+  logic [15:0] stage_count [4];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || arm) begin
+      count_pending <= 1'b0;
+    end else begin
+      count_pending <= armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_stage <= active_stage;
+    count_add <= complete ? remaining[3:0] : hit_total;
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!reset_n || arm) begin
         stage_count[k] <= '0;
-      end else if (armed && active_stage == k[1:0]) begin
-        stage_count[k] <= complete ? target : count_sum[15:0];
+      end else if (count_pending && count_stage == k[1:0]) begin
+        stage_count[k] <= stage_count[k] + {12'd0, count_add};
       end
     end
   end

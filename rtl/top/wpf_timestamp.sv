@@ -12,13 +12,32 @@ module wpf_timestamp (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       running <= 1'b0;
-      time_count <= '0;
     end else begin
       running <= 1'b1;
-      if (running) begin
-        time_count <= time_count + 48'd1;
+    end
+  end
+
+  // LOW AND HIGH HALVES
+  // The carry into the high half is registered one cycle ahead, while the
+  // low half reads all ones, so no carry runs through all 48 bits.
+  logic [23:0] time_low;
+  logic [23:0] time_high;
+  logic        low_at_end;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      time_low <= '0;
+      time_high <= '0;
+      low_at_end <= 1'b0;
+    end else if (running) begin
+      time_low <= time_low + 24'd1;
+      low_at_end <= time_low == 24'hFF_FFFE;
+      if (low_at_end) begin
+        time_high <= time_high + 24'd1;
       end
     end
   end
+
+  assign time_count = {time_high, time_low};
 
 endmodule
