@@ -20,8 +20,9 @@ module wpf_reset (
 
   // DISTRIBUTION
   // The slice registers rst_n at its pin, so its feed has one stage fewer
-  // than the trunk and region stages of the top. Every core flop then sees
-  // the reset at the same edge, two edges after reset_sync_n.
+  // than the trunk and region stages of the top. The region flops and the
+  // slice pin flops change two edges after reset_sync_n, and every core flop
+  // takes its reset value at the edge after that.
   logic trunk_reset_n;
 
   always_ff @(posedge clk) begin
