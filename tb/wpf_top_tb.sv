@@ -1890,13 +1890,13 @@ module wpf_top_tb;
       // entry e covers page e of memory 0x30, which is bank e
       for (int s = 0; s < SLICES; s++)
         for (int e = 0; e < 4; e++)
-          if (s < 2 || e == 0)
+          if (s == 0 || e < 2)
             mark(s, 8'h30, e);
       flush_bitmap();
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < SLICES; s++) begin
         set_entry(s, 0, trigger_addr(0, 0), trigger_addr(0, 16'hFFFF), 0, 0, CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
-      set_entry(0, 1, trigger_addr(1, 0), trigger_addr(1, 16'hFFFF), 0, 0, CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
-      set_entry(1, 1, trigger_addr(1, 0), trigger_addr(1, 16'hFFFF), 0, 0, CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
+        set_entry(s, 1, trigger_addr(1, 0), trigger_addr(1, 16'hFFFF), 0, 0, CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
+      end
       set_entry(0, 2, trigger_addr(2, 0), trigger_addr(2, 16'hFFFF), 64'h5A00, 64'hFF00, CTRL_ENABLE | CTRL_WRITES);
       set_entry(0, 3, trigger_addr(3, 0), trigger_addr(3, 16'hFFFF), 64'hBEEF_0000_0000_0000,
                 64'hFFFF_0000_0000_0000, CTRL_ENABLE | CTRL_READS);
@@ -1994,6 +1994,19 @@ module wpf_top_tb;
       check_group();
       expect_sequencer_state("one more hit");
       add_hit(0, 0, 1'b0);
+      check_group();
+
+      // eight hits in one cycle, two lanes in every slice
+      set_stage(0, 5, 6'h3F, 16'h0003);
+      set_stage(1, 1, 6'h3F, 16'h0003);
+      arm(1);
+      for (int s = 0; s < SLICES; s++) begin
+        add_hit(s, 0, s[0]);
+        add_hit(s, 1, !s[0]);
+      end
+      check_group();
+      expect_sequencer_state("eight hits against a target of 5");
+      add_hit(2, 1, 1'b0);
       check_group();
 
       // masked value on the prior contents of a read
