@@ -23,6 +23,7 @@ module wpf_marked_queue (
 );
 
   localparam int DEPTH = 12;
+  localparam int COLUMNS = 4;
   localparam int EVENT_WIDTH = 1 + 2 + 16 + 64 + 64 + 8 + 32;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] slot, input logic [2:0] amount);
@@ -63,21 +64,19 @@ module wpf_marked_queue (
   end
 
   // QUEUE STATE
-  logic [3:0]                      count;
-  logic [DEPTH-1:0]                read_slot;
-  logic [DEPTH-1:0]                second_slot;
-  logic [DEPTH-1:0]                write_slot;
+  logic [3:0]                        count;
+  logic [DEPTH-1:0]                  read_slot;
+  logic [DEPTH-1:0]                  second_slot;
+  logic [DEPTH-1:0]                  write_slot;
   logic [DEPTH-1:0][EVENT_WIDTH-1:0] entry;
-  logic [EVENT_WIDTH-1:0]          oldest_entry;
-  logic [EVENT_WIDTH-1:0]          second_entry;
+  logic [EVENT_WIDTH-1:0]            oldest_entry;
+  logic [EVENT_WIDTH-1:0]            second_entry;
 
   assign second_slot = rotate(read_slot, 3'd1);
 
   // READ
   // The queue is four columns of three entries, slot 4 * row + column. Two
   // neighbouring slots are always in different columns.
-  localparam int COLUMNS = 4;
-
   logic [DEPTH-1:0]                    read_window;
   logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_output;
   logic [COLUMNS-1:0]                  read_column;
@@ -140,36 +139,30 @@ module wpf_marked_queue (
   assign candidate1_write = candidate1[EVENT_WIDTH-1];
 
   // LANE LOAD
-  // Read events never wait. A write event waits until staging is sure to
-  // have a place for its record, and the younger one waits behind it.
+  // A read event needs no staging place. A write event waits until staging
+  // is sure to have a place for its record, and younger events wait behind it.
   logic       take0;
   logic       take1;
   logic [1:0] taken;
-  logic [1:0] from_queue;
-  logic [1:0] from_arrivals;
-  logic [2:0] stored_count;
 
   assign take0 = candidate0_valid & (~candidate0_write | (staging_room != 2'd0));
   assign take1 = take0 & candidate1_valid & (~candidate1_write | (staging_room > 2'(candidate0_write)));
   assign taken = 2'(take0) + 2'(take1);
-  assign from_queue = (count < 4'(taken)) ? count[1:0] : taken;
-  assign from_arrivals = taken - from_queue;
-  assign stored_count = arriving - 3'(from_arrivals);
   assign lanes_held = (candidate0_valid & ~take0) | (candidate1_valid & take0 & ~take1);
 
   // QUEUE WRITE
-  // Arrivals that no lane takes are stored in port order from the write
-  // slot. At most four neighbouring slots are written, one in each column,
-  // so each column has a single input.
-  logic [3:0]                          store;
+  // Every arrival is written in port order from the write slot, also when a
+  // lane takes it at once, and the read slot then steps over it. The entry
+  // loads thus depend on registers alone. The grant throttle keeps the stored
+  // and arriving events at twelve or fewer. At most four neighbouring slots
+  // are written, one in each column, so each column has a single input.
   logic [3:0][DEPTH-1:0]               target;
   logic [DEPTH-1:0]                    entry_load;
   logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_input;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      store[port] = payload_valid[port] & (rank[port] >= from_arrivals);
-      target[port] = {DEPTH{store[port]}} & rotate(write_slot, 3'(rank[port] - from_arrivals));
+      target[port] = {DEPTH{payload_valid[port]}} & rotate(write_slot, 3'(rank[port]));
     end
   end
 
@@ -202,9 +195,9 @@ module wpf_marked_queue (
       read_slot <= DEPTH'(1);
       write_slot <= DEPTH'(1);
     end else begin
-      count <= count - 4'(from_queue) + 4'(stored_count);
-      read_slot <= rotate(read_slot, 3'(from_queue));
-      write_slot <= rotate(write_slot, stored_count);
+      count <= count + 4'(arriving) - 4'(taken);
+      read_slot <= rotate(read_slot, 3'(taken));
+      write_slot <= rotate(write_slot, arriving);
     end
   end
 
@@ -251,7 +244,7 @@ module wpf_marked_queue (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (5'(count) + 5'(arriving) - 5'(taken) <= 5'(DEPTH))
+      assert (5'(count) + 5'(arriving) <= 5'(DEPTH))
         else $error("marked queue overflow");
     end
   end
