@@ -1610,9 +1610,14 @@ module wpf_top_tb;
       withdraw_offers();
       wait_cycles(60);
 
-      // four ports of one slice on one bank: one grant per cycle, shared round robin
+      // four ports of one slice on one bank: one grant per cycle, shared round robin. Every event is a write
+      // to a marked page, so an event taken twice or taken while tap_ready is low shows in the records.
       s = $urandom_range(3);
       traffic_banks[s] = 8'h01;
+      write_pct = 100;
+      for (int m = 0; m < 4; m++)
+        bitmap_want[s][m] = 32'hFFFF_FFFF;
+      flush_bitmap();
       for (int l = 0; l < 4; l++) begin
         rate_pct[4 * s + l] = 100;
         mode[4 * s + l] = 1;
@@ -1630,7 +1635,7 @@ module wpf_top_tb;
           fail($sformatf("port %0d took %0d events in 400 cycles on a shared bank, expected about 100",
                          4 * s + l, per_port[l]));
       end
-      note($sformatf("one bank, four ports: %0d events in %0d cycles", taken, cyc - start));
+      note($sformatf("one bank of slice %0d, four ports: %0d events in %0d cycles", s, taken, cyc - start));
       if (taken > cyc - start + 28 + 8)
         fail($sformatf("%0d transfers in %0d cycles on one bank exceed the grants and credits", taken, cyc - start));
       if (taken < (cyc - start) * 9 / 10)
