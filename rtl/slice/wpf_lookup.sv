@@ -15,6 +15,7 @@ module wpf_lookup (
   output logic [3:0]   select_valid,
   output logic [3:0]   payload_valid,
   output logic [3:0]   unmarked,
+  output logic [3:0]   payload_write,
   output logic [127:0] payload_addr,
   output logic [31:0]  payload_be,
   output logic [255:0] payload_wdata,
@@ -26,6 +27,7 @@ module wpf_lookup (
   localparam int PAYLOAD_WIDTH = 64 + 16 + 64 + 8 + 32;
 
   logic [3:0] marked;
+  logic [3:0] select_write;
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     // BIT-SELECT STAGE
@@ -48,6 +50,7 @@ module wpf_lookup (
     );
 
     assign select_word = bank_data[32 * select_bank +: 32];
+    assign select_write[port] = |select_be;
     assign marked[port] = select_word[select_addr[23:19]];
 
     // PAYLOAD STAGE
@@ -74,6 +77,10 @@ module wpf_lookup (
       payload_valid <= select_valid & marked;
       unmarked <= select_valid & ~marked;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    payload_write <= select_write;
   end
 
 endmodule

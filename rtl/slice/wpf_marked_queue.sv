@@ -4,6 +4,7 @@ module wpf_marked_queue (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [3:0]   payload_valid,
+  input  logic [3:0]   payload_write,
   input  logic [127:0] payload_addr,
   input  logic [31:0]  payload_be,
   input  logic [255:0] payload_wdata,
@@ -40,7 +41,7 @@ module wpf_marked_queue (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      arrival[port] = {|payload_be[8 * port +: 8], 2'(port), payload_stamp[16 * port +: 16],
+      arrival[port] = {payload_write[port], 2'(port), payload_stamp[16 * port +: 16],
                        payload_prior[64 * port +: 64], payload_wdata[64 * port +: 64],
                        payload_be[8 * port +: 8], payload_addr[32 * port +: 32]};
     end
@@ -189,14 +190,32 @@ module wpf_marked_queue (
     );
   end
 
+  // POINTERS
+  // The sums are formed ahead of the late take decision, which only selects.
+  logic [3:0] count_with_arrivals;
+
+  assign count_with_arrivals = count + 4'(arriving);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 4'd0;
       read_slot <= DEPTH'(1);
       write_slot <= DEPTH'(1);
     end else begin
-      count <= count + 4'(arriving) - 4'(taken);
-      read_slot <= rotate(read_slot, 3'(taken));
+      case (taken)
+        2'd0: begin
+          count <= count_with_arrivals;
+          read_slot <= read_slot;
+        end
+        2'd1: begin
+          count <= count_with_arrivals - 4'd1;
+          read_slot <= second_slot;
+        end
+        default: begin
+          count <= count_with_arrivals - 4'd2;
+          read_slot <= rotate(read_slot, 3'd2);
+        end
+      endcase
       write_slot <= rotate(write_slot, arriving);
     end
   end

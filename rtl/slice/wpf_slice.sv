@@ -144,6 +144,7 @@ module wpf_slice #(
 
   // LOOKUP PIPELINE
   logic [3:0]   unmarked;
+  logic [3:0]   payload_write;
   logic [127:0] payload_addr;
   logic [31:0]  payload_be;
   logic [255:0] payload_wdata;
@@ -166,6 +167,7 @@ module wpf_slice #(
     .select_valid (select_valid),
     .payload_valid(payload_valid),
     .unmarked     (unmarked),
+    .payload_write(payload_write),
     .payload_addr (payload_addr),
     .payload_be   (payload_be),
     .payload_wdata(payload_wdata),
@@ -190,6 +192,7 @@ module wpf_slice #(
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .payload_valid(payload_valid),
+    .payload_write(payload_write),
     .payload_addr (payload_addr),
     .payload_be   (payload_be),
     .payload_wdata(payload_wdata),

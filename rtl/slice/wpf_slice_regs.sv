@@ -143,8 +143,17 @@ module wpf_slice_regs #(
   logic [31:0] hits_count;
   logic [31:0] stalls_count;
   logic        counter_clear;
+  logic        stalled;
 
   assign counter_clear = register_access & command_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+    end else begin
+      stalled <= credit_held | lanes_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +182,7 @@ module wpf_slice_regs #(
       if (counter_clear && command_address == ADDRESS_STALLS) begin
         stalls_count <= 32'd0;
       end else begin
-        stalls_count <= stalls_count + 32'(credit_held | lanes_held);
+        stalls_count <= stalls_count + 32'(stalled);
       end
     end
   end
