@@ -212,9 +212,7 @@ module wpf_slice #(
   );
 
   // WATCH ENTRIES
-  logic                        entry_write;
-  logic [3:0]                  entry_index;
-  logic [2:0]                  entry_word;
+  logic [WATCH_ENTRIES*7-1:0]  entry_select;
   logic [31:0]                 entry_data;
   logic [WATCH_ENTRIES*32-1:0] watch_low;
   logic [WATCH_ENTRIES*32-1:0] watch_high;
@@ -228,9 +226,7 @@ module wpf_slice #(
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
-    .write        (entry_write),
-    .write_entry  (entry_index),
-    .write_word   (entry_word),
+    .write_select (entry_select),
     .write_data   (entry_data),
     .watch_low    (watch_low),
     .watch_high   (watch_high),
@@ -353,9 +349,7 @@ module wpf_slice #(
     .bitmap_write  (bitmap_write),
     .bitmap_word   (bitmap_word),
     .bitmap_wdata  (bitmap_wdata),
-    .entry_write   (entry_write),
-    .entry_index   (entry_index),
-    .entry_word    (entry_word),
+    .entry_select  (entry_select),
     .entry_data    (entry_data),
     .watch_low     (watch_low),
     .watch_high    (watch_high),

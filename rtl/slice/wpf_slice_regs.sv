@@ -22,9 +22,7 @@ module wpf_slice_regs #(
   output logic                        bitmap_write,
   output logic [7:0]                  bitmap_word,
   output logic [31:0]                 bitmap_wdata,
-  output logic                        entry_write,
-  output logic [3:0]                  entry_index,
-  output logic [2:0]                  entry_word,
+  output logic [WATCH_ENTRIES*7-1:0]  entry_select,
   output logic [31:0]                 entry_data,
   input  logic [WATCH_ENTRIES*32-1:0] watch_low,
   input  logic [WATCH_ENTRIES*32-1:0] watch_high,
@@ -40,7 +38,6 @@ module wpf_slice_regs #(
   localparam logic [8:0] ADDRESS_MARKED = 9'h005;
   localparam logic [8:0] ADDRESS_HITS = 9'h006;
   localparam logic [8:0] ADDRESS_STALLS = 9'h007;
-  localparam logic [5:0] FIRST_ENTRY_BLOCK = 6'h08;   // WATCH_LO(0) at 0x040
 
   // BUS PINS
   logic        request_pin;
@@ -94,15 +91,11 @@ module wpf_slice_regs #(
   end
 
   // DECODE
-  logic       bitmap_access;
-  logic       register_access;
-  logic [5:0] entry_block;
-  logic       entry_access;
+  logic bitmap_access;
+  logic register_access;
 
   assign bitmap_access = execute & (command_address == ADDRESS_BITMAP_DATA);
   assign register_access = execute & (command_address != ADDRESS_BITMAP_DATA);
-  assign entry_block = command_address[8:3];
-  assign entry_access = (entry_block >= FIRST_ENTRY_BLOCK) & (entry_block < FIRST_ENTRY_BLOCK + 6'(WATCH_ENTRIES));
 
   // BITMAP ACCESS
   // The bank takes the access in the execute cycle ahead of lookups, and
@@ -130,12 +123,6 @@ module wpf_slice_regs #(
       end
     end
   end
-
-  // WATCH ENTRY WRITE
-  assign entry_write = register_access & command_write & entry_access;
-  assign entry_index = 4'(entry_block - FIRST_ENTRY_BLOCK);
-  assign entry_word = command_address[2:0];
-  assign entry_data = command_wdata;
 
   // COUNTERS
   logic [31:0] events_count;
@@ -188,41 +175,69 @@ module wpf_slice_regs #(
   end
 
   // READ
-  logic [31:0] entry_read;
-  logic [31:0] register_read;
-  logic [3:0]  read_entry;
+  // The read sources are selected by one-hot flags decoded from the pin
+  // register when the command is taken, so the multiplexer is a single
+  // AND-OR level after registers.
+  localparam int READ_SOURCES = 6 + 7 * WATCH_ENTRIES;
 
-  assign read_entry = 4'(entry_block - FIRST_ENTRY_BLOCK);
+  logic [READ_SOURCES-1:0]       pin_select;
+  logic [READ_SOURCES-1:0]       read_select;
+  logic [READ_SOURCES-1:0][31:0] read_source;
+  logic [31:0]                   register_read;
 
   always_comb begin
-    entry_read = 32'd0;
+    pin_select = '0;
+    pin_select[0] = address_pin == ADDRESS_STATUS;
+    pin_select[1] = address_pin == ADDRESS_BITMAP_INDEX;
+    pin_select[2] = address_pin == ADDRESS_EVENTS;
+    pin_select[3] = address_pin == ADDRESS_MARKED;
+    pin_select[4] = address_pin == ADDRESS_HITS;
+    pin_select[5] = address_pin == ADDRESS_STALLS;
     for (int index = 0; index < WATCH_ENTRIES; index++) begin
-      if (read_entry == 4'(index)) begin
-        case (command_address[2:0])
-          3'd0: entry_read = watch_low[32 * index +: 32];
-          3'd1: entry_read = watch_high[32 * index +: 32];
-          3'd2: entry_read = watch_value[64 * index +: 32];
-          3'd3: entry_read = watch_value[64 * index + 32 +: 32];
-          3'd4: entry_read = watch_mask[64 * index +: 32];
-          3'd5: entry_read = watch_mask[64 * index + 32 +: 32];
-          3'd6: entry_read = {29'd0, watch_control[3 * index +: 3]};
-          default: entry_read = 32'd0;
-        endcase
+      for (int word = 0; word < 7; word++) begin
+        pin_select[6 + 7 * index + word] = address_pin == 9'(64 + 8 * index + word);
       end
     end
   end
 
+  wpf_load_register #(
+    .WIDTH(READ_SOURCES)
+  ) u_read_select (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (request_pin),
+    .d      (pin_select),
+    .q      (read_select)
+  );
+
   always_comb begin
-    case (command_address)
-      ADDRESS_STATUS: register_read = {31'd0, clear_done};
-      ADDRESS_BITMAP_INDEX: register_read = {21'd0, bitmap_index};
-      ADDRESS_EVENTS: register_read = events_count;
-      ADDRESS_MARKED: register_read = marked_count;
-      ADDRESS_HITS: register_read = hits_count;
-      ADDRESS_STALLS: register_read = stalls_count;
-      default: register_read = entry_access ? entry_read : 32'd0;
-    endcase
+    read_source[0] = {31'd0, clear_done};
+    read_source[1] = {21'd0, bitmap_index};
+    read_source[2] = events_count;
+    read_source[3] = marked_count;
+    read_source[4] = hits_count;
+    read_source[5] = stalls_count;
+    for (int index = 0; index < WATCH_ENTRIES; index++) begin
+      read_source[6 + 7 * index] = watch_low[32 * index +: 32];
+      read_source[7 + 7 * index] = watch_high[32 * index +: 32];
+      read_source[8 + 7 * index] = watch_value[64 * index +: 32];
+      read_source[9 + 7 * index] = watch_value[64 * index + 32 +: 32];
+      read_source[10 + 7 * index] = watch_mask[64 * index +: 32];
+      read_source[11 + 7 * index] = watch_mask[64 * index + 32 +: 32];
+      read_source[12 + 7 * index] = {29'd0, watch_control[3 * index +: 3]};
+    end
   end
+
+  always_comb begin
+    register_read = 32'd0;
+    for (int source = 0; source < READ_SOURCES; source++) begin
+      register_read |= read_source[source] & {32{read_select[source]}};
+    end
+  end
+
+  // WATCH ENTRY WRITE
+  assign entry_select = {(7 * WATCH_ENTRIES){register_access & command_write}} & read_select[READ_SOURCES-1:6];
+  assign entry_data = command_wdata;
 
   // ANSWER
   always_ff @(posedge clk) begin

@@ -5,9 +5,7 @@ module wpf_watch_entries #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic                        write,
-  input  logic [3:0]                  write_entry,
-  input  logic [2:0]                  write_word,
+  input  logic [WATCH_ENTRIES*7-1:0]  write_select,   // entry e word k at 7e+k
   input  logic [31:0]                 write_data,
   output logic [WATCH_ENTRIES*32-1:0] watch_low,
   output logic [WATCH_ENTRIES*32-1:0] watch_high,
@@ -25,7 +23,7 @@ module wpf_watch_entries #(
     logic [5:0] load;
 
     for (genvar word = 0; word < 6; word++) begin : g_word
-      assign load[word] = ~rst_n | (write & (write_entry == 4'(index)) & (write_word == 3'(word)));
+      assign load[word] = ~rst_n | write_select[7 * index + word];
     end
 
     // RANGE
@@ -94,7 +92,7 @@ module wpf_watch_entries #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         watch_control[3 * index +: 3] <= 3'd0;
-      end else if (write && write_entry == 4'(index) && write_word == 3'd6) begin
+      end else if (write_select[7 * index + 6]) begin
         watch_control[3 * index +: 3] <= write_data[2:0];
       end
     end
