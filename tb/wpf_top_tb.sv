@@ -22,6 +22,15 @@ module wpf_top_tb;
   logic [127:0] tap_be = '0;
   logic [1023:0] tap_wdata = '0;
   logic [1023:0] tap_rdata = '0;
+
+  // Values that the bench's tick functions compute for the taps. Verilator
+  // does not schedule logic behind a variable written by a class function,
+  // so the module block that calls the tick copies them onto the DUT inputs.
+  logic [15:0] tap_valid_drive = '0;
+  logic [511:0] tap_addr_drive = '0;
+  logic [127:0] tap_be_drive = '0;
+  logic [1023:0] tap_wdata_drive = '0;
+  logic [1023:0] tap_rdata_drive = '0;
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
   logic [11:0] reg_addr = '0;
@@ -354,15 +363,15 @@ module wpf_top_tb;
         if (offer_taken[p] || !offer_valid[p] || (!offer_sticky[p] && $urandom_range(99) < 30))
           pick_offer(p);
         offer_taken[p] = 1'b0;
-        tap_valid[p] = offer_valid[p];
+        tap_valid_drive[p] = offer_valid[p];
         if (offer_valid[p]) begin
-          tap_addr[32*p +: 32] = offer[p].addr;
-          tap_be[8*p +: 8] = offer[p].be;
-          tap_wdata[64*p +: 64] = offer[p].wdata;
+          tap_addr_drive[32*p +: 32] = offer[p].addr;
+          tap_be_drive[8*p +: 8] = offer[p].be;
+          tap_wdata_drive[64*p +: 64] = offer[p].wdata;
         end else begin
-          tap_addr[32*p +: 32] = $urandom;
-          tap_be[8*p +: 8] = 8'($urandom);
-          tap_wdata[64*p +: 64] = {$urandom, $urandom};
+          tap_addr_drive[32*p +: 32] = $urandom;
+          tap_be_drive[8*p +: 8] = 8'($urandom);
+          tap_wdata_drive[64*p +: 64] = {$urandom, $urandom};
         end
         if (offer_valid[p] && tap_ready[p] === 1'b1) begin
           transfer(p, cyc + 1);
@@ -662,7 +671,7 @@ module wpf_top_tb;
 
     function void core_tick();
       for (int p = 0; p < PORTS; p++) begin
-        tap_rdata[64*p +: 64] = rdata_due[p] ? rdata_value[p] : {$urandom, $urandom};
+        tap_rdata_drive[64*p +: 64] = rdata_due[p] ? rdata_value[p] : {$urandom, $urandom};
         rdata_due[p] = 1'b0;
       end
       check_core_outputs();
@@ -2034,8 +2043,14 @@ module wpf_top_tb;
   Bench tb;
 
   always @(negedge clk)
-    if (tb != null)
+    if (tb != null) begin
       tb.core_tick();
+      tap_valid = tap_valid_drive;
+      tap_addr = tap_addr_drive;
+      tap_be = tap_be_drive;
+      tap_wdata = tap_wdata_drive;
+      tap_rdata = tap_rdata_drive;
+    end
 
   always @(negedge reg_clk)
     if (tb != null)
