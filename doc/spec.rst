@@ -139,8 +139,10 @@ Edges are counted from the rising edge at which an event transfers at the tap
 An event that meets no other event at a bank therefore raises ``trig_out`` at
 edge 8, against the limit of 10 cycles. When all four ports of a slice bring
 marked events in one cycle, the second pair waits one cycle for a lane and
-takes 9. The tenth cycle is kept for an extra transport stage, should placed
-timing need one.
+takes 9. When all four are write hits, the two-record staging buffer also
+holds the second pair for one cycle, and the last hit takes 10. The tenth
+cycle was planned for an extra transport stage, so that stage can only be
+added together with a deeper staging buffer.
 
 The prior contents reach the slice one cycle behind the rest of their event.
 They go through a second queue per port that is written and read one cycle
