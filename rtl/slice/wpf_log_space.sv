@@ -25,40 +25,56 @@ module wpf_log_space (
                + 4'(lane_free[0]) + 4'(lane_free[1]) + 4'(popped);
 
   // CREDIT RETURN
+  // With four or more places spare every demand is met, which is the usual
+  // case. Otherwise demands are met in rotating port order up to the spare
+  // count. The grant comes late in the cycle, so the state updates below are
+  // formed ahead of it and only selected by it.
+  logic       plenty;
+  logic [3:0] waiting;
   logic [3:0] demand;
-  logic [2:0] budget;
+  logic [3:0] rationed;
   logic [3:0] returned;
   logic [2:0] returned_count;
 
+  assign plenty = spare >= 7'd4;
+
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      demand[port] = grant[port] | (held[port] != 3'd0);
+      waiting[port] = held[port] != 3'd0;
     end
   end
 
-  assign budget = (spare >= 7'd4) ? 3'd4 : spare[2:0];
+  assign demand = grant | waiting;
 
   always_comb begin
-    logic [2:0] ahead;
-    ahead = 3'd0;
-    returned = 4'd0;
+    logic [1:0] ahead;
+    ahead = 2'd0;
+    rationed = 4'd0;
     for (int offset = 0; offset < 4; offset++) begin
       if (demand[2'(start + 2'(offset))]) begin
-        returned[2'(start + 2'(offset))] = ahead < budget;
-        ahead = ahead + 3'd1;
+        rationed[2'(start + 2'(offset))] = 3'(ahead) < 3'(spare);
+        ahead = ahead + 2'd1;
       end
     end
   end
 
+  assign returned = plenty ? demand : rationed;
   assign returned_count = 3'(returned[0]) + 3'(returned[1]) + 3'(returned[2]) + 3'(returned[3]);
 
   // STATE
+  logic [6:0]      spare_with_freed;
   logic [3:0][2:0] held_next;
   logic [3:0]      still_held;
 
+  assign spare_with_freed = spare + 7'(freed);
+
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      held_next[port] = held[port] + 3'(grant[port]) - 3'(returned[port]);
+      case ({grant[port], returned[port]})
+        2'b10: held_next[port] = held[port] + 3'd1;
+        2'b01: held_next[port] = held[port] - 3'd1;
+        default: held_next[port] = held[port];
+      endcase
       still_held[port] = held_next[port] != 3'd0;
     end
   end
@@ -71,11 +87,25 @@ module wpf_log_space (
       tap_credit <= 4'd0;
       credit_held <= 1'b0;
     end else begin
-      spare <= spare + 7'(freed) - 7'(returned_count);
+      case (returned_count)
+        3'd0: spare <= spare_with_freed;
+        3'd1: spare <= spare_with_freed - 7'd1;
+        3'd2: spare <= spare_with_freed - 7'd2;
+        3'd3: spare <= spare_with_freed - 7'd3;
+        default: spare <= spare_with_freed - 7'd4;
+      endcase
       held <= held_next;
       start <= start + 2'd1;
       tap_credit <= returned;
       credit_held <= |still_held;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (spare_with_freed >= 7'(returned_count) && spare_with_freed - 7'(returned_count) <= 7'd66)
+        else $error("log place count out of range");
     end
   end
 

@@ -52,31 +52,40 @@ module wpf_port_queue (
   assign input_bank = input_addr[18:16] ^ input_addr[26:24];
 
   // QUEUE POINTERS
+  // The grant comes late in the cycle, so it only selects between the next
+  // states with and without a grant.
   logic [2:0]       count;
   logic [DEPTH-1:0] read_slot;
   logic [DEPTH-1:0] next_read_slot;
   logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] next_write_slot;
   logic             stored;
-  logic             push;
-  logic             pop;
+  logic [2:0]       count_waiting;
+  logic [2:0]       count_granted;
 
   assign stored = count != 3'd0;
-  assign pop = grant & stored;
-  assign push = input_valid & ~(grant & ~stored);
   assign next_read_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+  assign next_write_slot = {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+  assign count_waiting = count + 3'(input_valid);
+  assign count_granted = stored ? count_waiting - 3'd1 : count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
       read_slot <= DEPTH'(1);
       write_slot <= DEPTH'(1);
-    end else begin
-      count <= count + 3'(push) - 3'(pop);
-      if (pop) begin
+    end else if (grant) begin
+      count <= count_granted;
+      if (stored) begin
         read_slot <= next_read_slot;
+        if (input_valid) begin
+          write_slot <= next_write_slot;
+        end
       end
-      if (push) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+    end else begin
+      count <= count_waiting;
+      if (input_valid) begin
+        write_slot <= next_write_slot;
       end
     end
   end
@@ -124,10 +133,10 @@ module wpf_port_queue (
   assign following_word = following_entry[31:24];
 
   always_ff @(posedge clk) begin
-    if (pop && count > 3'd1) begin
+    if (grant && count > 3'd1) begin
       stored_request <= 8'd1 << following_bank;
       stored_word <= following_word;
-    end else if (!stored || (pop && count == 3'd1)) begin
+    end else if (grant || !stored) begin
       stored_request <= 8'd1 << input_bank;
       stored_word <= input_addr[31:24];
     end
