@@ -64,18 +64,18 @@ module wpf_slice_regs #(
   // change once its one-cycle request has passed.
   logic        pending;
   logic        command_write;
-  logic [8:0]  command_address;
+  logic        command_bitmap;   // BITMAP_DATA, decoded at the pin register
   logic [31:0] command_wdata;
   logic        execute;
 
   wpf_load_register #(
-    .WIDTH(1 + 9 + 32)
+    .WIDTH(1 + 1 + 32)
   ) u_command (
     .clk    (clk),
     .scan_en(scan_en),
     .load   (request_pin),
-    .d      ({write_pin, address_pin, wdata_pin}),
-    .q      ({command_write, command_address, command_wdata})
+    .d      ({write_pin, address_pin == ADDRESS_BITMAP_DATA, wdata_pin}),
+    .q      ({command_write, command_bitmap, command_wdata})
   );
 
   assign execute = pending & clear_done;
@@ -90,12 +90,46 @@ module wpf_slice_regs #(
     end
   end
 
+  // REGISTER SELECT
+  // Register addresses are decoded into one-hot flags from the pin register
+  // when the command is taken, so reads are a single AND-OR level after
+  // registers and writes compare no address.
+  localparam int READ_SOURCES = 6 + 7 * WATCH_ENTRIES;
+
+  logic [READ_SOURCES-1:0] pin_select;
+  logic [READ_SOURCES-1:0] read_select;
+
+  always_comb begin
+    pin_select = '0;
+    pin_select[0] = address_pin == ADDRESS_STATUS;
+    pin_select[1] = address_pin == ADDRESS_BITMAP_INDEX;
+    pin_select[2] = address_pin == ADDRESS_EVENTS;
+    pin_select[3] = address_pin == ADDRESS_MARKED;
+    pin_select[4] = address_pin == ADDRESS_HITS;
+    pin_select[5] = address_pin == ADDRESS_STALLS;
+    for (int index = 0; index < WATCH_ENTRIES; index++) begin
+      for (int word = 0; word < 7; word++) begin
+        pin_select[6 + 7 * index + word] = address_pin == 9'(64 + 8 * index + word);
+      end
+    end
+  end
+
+  wpf_load_register #(
+    .WIDTH(READ_SOURCES)
+  ) u_read_select (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (request_pin),
+    .d      (pin_select),
+    .q      (read_select)
+  );
+
   // DECODE
   logic bitmap_access;
   logic register_access;
 
-  assign bitmap_access = execute & (command_address == ADDRESS_BITMAP_DATA);
-  assign register_access = execute & (command_address != ADDRESS_BITMAP_DATA);
+  assign bitmap_access = execute & command_bitmap;
+  assign register_access = execute & ~command_bitmap;
 
   // BITMAP ACCESS
   // The bank takes the access in the execute cycle ahead of lookups, and
@@ -118,7 +152,7 @@ module wpf_slice_regs #(
       bitmap_answer <= bitmap_access;
       if (bitmap_answer) begin
         bitmap_index <= bitmap_index + 11'd1;
-      end else if (register_access && command_write && command_address == ADDRESS_BITMAP_INDEX) begin
+      end else if (register_access && command_write && read_select[1]) begin
         bitmap_index <= command_wdata[10:0];
       end
     end
@@ -149,24 +183,24 @@ module wpf_slice_regs #(
       hits_count <= 32'd0;
       stalls_count <= 32'd0;
     end else begin
-      if (counter_clear && command_address == ADDRESS_EVENTS) begin
+      if (counter_clear && read_select[2]) begin
         events_count <= 32'd0;
       end else begin
         events_count <= events_count + 32'(select_valid[0]) + 32'(select_valid[1])
                       + 32'(select_valid[2]) + 32'(select_valid[3]);
       end
-      if (counter_clear && command_address == ADDRESS_MARKED) begin
+      if (counter_clear && read_select[3]) begin
         marked_count <= 32'd0;
       end else begin
         marked_count <= marked_count + 32'(payload_valid[0]) + 32'(payload_valid[1])
                       + 32'(payload_valid[2]) + 32'(payload_valid[3]);
       end
-      if (counter_clear && command_address == ADDRESS_HITS) begin
+      if (counter_clear && read_select[4]) begin
         hits_count <= 32'd0;
       end else begin
         hits_count <= hits_count + 32'(hit_valid[0]) + 32'(hit_valid[1]);
       end
-      if (counter_clear && command_address == ADDRESS_STALLS) begin
+      if (counter_clear && read_select[5]) begin
         stalls_count <= 32'd0;
       end else begin
         stalls_count <= stalls_count + 32'(stalled);
@@ -175,40 +209,8 @@ module wpf_slice_regs #(
   end
 
   // READ
-  // The read sources are selected by one-hot flags decoded from the pin
-  // register when the command is taken, so the multiplexer is a single
-  // AND-OR level after registers.
-  localparam int READ_SOURCES = 6 + 7 * WATCH_ENTRIES;
-
-  logic [READ_SOURCES-1:0]       pin_select;
-  logic [READ_SOURCES-1:0]       read_select;
   logic [READ_SOURCES-1:0][31:0] read_source;
   logic [31:0]                   register_read;
-
-  always_comb begin
-    pin_select = '0;
-    pin_select[0] = address_pin == ADDRESS_STATUS;
-    pin_select[1] = address_pin == ADDRESS_BITMAP_INDEX;
-    pin_select[2] = address_pin == ADDRESS_EVENTS;
-    pin_select[3] = address_pin == ADDRESS_MARKED;
-    pin_select[4] = address_pin == ADDRESS_HITS;
-    pin_select[5] = address_pin == ADDRESS_STALLS;
-    for (int index = 0; index < WATCH_ENTRIES; index++) begin
-      for (int word = 0; word < 7; word++) begin
-        pin_select[6 + 7 * index + word] = address_pin == 9'(64 + 8 * index + word);
-      end
-    end
-  end
-
-  wpf_load_register #(
-    .WIDTH(READ_SOURCES)
-  ) u_read_select (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .load   (request_pin),
-    .d      (pin_select),
-    .q      (read_select)
-  );
 
   always_comb begin
     read_source[0] = {31'd0, clear_done};
