@@ -115,6 +115,8 @@ module wpf_log_staging (
   // RECORD
   // The low half of the timestamp is the stamp itself. The high half is the
   // current count, less one when the low count has wrapped since the stamp.
+  // Both high halves come from the time register alone and each slot forms
+  // its own borrow, so only a select follows the drain choice.
   logic [SLOT_WIDTH-1:0] record_slot;
   logic [1:0]            record_port;
   logic [3:0]            record_entry;
@@ -123,12 +125,24 @@ module wpf_log_staging (
   logic [63:0]           record_wdata;
   logic [7:0]            record_be;
   logic [31:0]           record_addr;
+  logic [31:0]           time_high;
+  logic [31:0]           time_high_before;
+  logic [1:0]            wrapped;
   logic [47:0]           timestamp;
   logic [31:0]           sequence_number;
 
+  assign time_high = time_now[47:16];
+  assign time_high_before = time_now[47:16] - 32'd1;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      wrapped[slot] = slot_data[slot][SLOT_WIDTH-7 -: 16] > time_now[15:0];
+    end
+  end
+
   assign record_slot = slot_data[drain_slot];
   assign {record_port, record_entry, record_stamp, record_prior, record_wdata, record_be, record_addr} = record_slot;
-  assign timestamp = {time_now[47:16] - 32'(record_stamp > time_now[15:0]), record_stamp};
+  assign timestamp = {wrapped[drain_slot] ? time_high_before : time_high, record_stamp};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
