@@ -15,7 +15,6 @@ module wpf_confirm_lane #(
   input  logic [WATCH_ENTRIES*64-1:0] watch_value,
   input  logic [WATCH_ENTRIES*64-1:0] watch_mask,
   input  logic [WATCH_ENTRIES*3-1:0]  watch_control,  // [0] enable, [1] reads, [2] writes
-  output logic                        match_hit,
   output logic                        match_write_hit,
   output logic [3:0]                  match_entry,
   output logic                        hit_valid,
@@ -49,6 +48,8 @@ module wpf_confirm_lane #(
   end
 
   // LOWEST MATCHING ENTRY
+  logic match_hit;
+
   always_comb begin
     match_entry = 4'd0;
     for (int index = WATCH_ENTRIES - 1; index >= 0; index--) begin

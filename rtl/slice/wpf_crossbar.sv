@@ -5,8 +5,8 @@ module wpf_crossbar (
   input  logic [31:0] head_request,     // port p in [8p+7:8p], one bit per bank
   input  logic [31:0] head_word,
   input  logic [3:0]  marked_count,
-  input  logic [3:0]  select_valid,
-  input  logic [3:0]  payload_valid,
+  input  logic [2:0]  select_count,
+  input  logic [2:0]  payload_count,
   input  logic        clear_write,
   input  logic [7:0]  clear_word,
   input  logic [7:0]  bitmap_request,
@@ -26,9 +26,7 @@ module wpf_crossbar (
   logic [4:0] in_flight;
   logic       throttle;
 
-  assign in_flight = 5'(marked_count)
-                   + 5'(select_valid[0]) + 5'(select_valid[1]) + 5'(select_valid[2]) + 5'(select_valid[3])
-                   + 5'(payload_valid[0]) + 5'(payload_valid[1]) + 5'(payload_valid[2]) + 5'(payload_valid[3]);
+  assign in_flight = 5'(marked_count) + 5'(select_count) + 5'(payload_count);
   assign throttle = in_flight > 5'd8;
 
   // BANK ARBITERS

@@ -12,8 +12,9 @@ module wpf_lookup (
   input  logic [63:0]  head_stamp,
   input  logic [255:0] granted_prior,
   input  logic [255:0] bank_data,
-  output logic [3:0]   select_valid,
   output logic [3:0]   payload_valid,
+  output logic [2:0]   select_count,     // lookups in the bit-select stage
+  output logic [2:0]   payload_count,    // marked events in the payload stage
   output logic [3:0]   unmarked,
   output logic [3:0]   payload_write,
   output logic [127:0] payload_addr,
@@ -26,6 +27,7 @@ module wpf_lookup (
   localparam int SELECT_WIDTH = 3 + 16 + 64 + 8 + 32;
   localparam int PAYLOAD_WIDTH = 64 + 16 + 64 + 8 + 32;
 
+  logic [3:0] select_valid;
   logic [3:0] marked;
   logic [3:0] select_write;
 
@@ -66,16 +68,26 @@ module wpf_lookup (
     );
   end
 
-  // VALID BITS
+  // VALID BITS AND COUNTS
+  // The counts feed the grant throttle, which must not wait on the wide
+  // fanout of the valid bits.
+  logic [3:0] payload_next;
+
+  assign payload_next = select_valid & marked;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 4'd0;
       payload_valid <= 4'd0;
       unmarked <= 4'd0;
+      select_count <= 3'd0;
+      payload_count <= 3'd0;
     end else begin
       select_valid <= grant;
-      payload_valid <= select_valid & marked;
+      payload_valid <= payload_next;
       unmarked <= select_valid & ~marked;
+      select_count <= 3'(grant[0]) + 3'(grant[1]) + 3'(grant[2]) + 3'(grant[3]);
+      payload_count <= 3'(payload_next[0]) + 3'(payload_next[1]) + 3'(payload_next[2]) + 3'(payload_next[3]);
     end
   end
 

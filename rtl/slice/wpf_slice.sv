@@ -95,8 +95,9 @@ module wpf_slice #(
 
   // ARBITERS AND CROSSBAR
   logic [3:0]  marked_count;
-  logic [3:0]  select_valid;
   logic [3:0]  payload_valid;
+  logic [2:0]  select_count;
+  logic [2:0]  payload_count;
   logic [7:0]  bitmap_request;
   logic        bitmap_write;
   logic [7:0]  bitmap_word;
@@ -112,8 +113,8 @@ module wpf_slice #(
     .head_request  (head_request),
     .head_word     (head_word),
     .marked_count  (marked_count),
-    .select_valid  (select_valid),
-    .payload_valid (payload_valid),
+    .select_count  (select_count),
+    .payload_count (payload_count),
     .clear_write   (clear_write),
     .clear_word    (clear_word),
     .bitmap_request(bitmap_request),
@@ -164,8 +165,9 @@ module wpf_slice #(
     .head_stamp   (head_stamp),
     .granted_prior(granted_prior),
     .bank_data    (bank_data),
-    .select_valid (select_valid),
     .payload_valid(payload_valid),
+    .select_count (select_count),
+    .payload_count(payload_count),
     .unmarked     (unmarked),
     .payload_write(payload_write),
     .payload_addr (payload_addr),
@@ -241,8 +243,6 @@ module wpf_slice #(
   logic [1:0] lane_free;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic match_hit;
-
     wpf_confirm_lane #(
       .WATCH_ENTRIES(WATCH_ENTRIES)
     ) u_lane (
@@ -259,7 +259,6 @@ module wpf_slice #(
       .watch_value    (watch_value),
       .watch_mask     (watch_mask),
       .watch_control  (watch_control),
-      .match_hit      (match_hit),
       .match_write_hit(match_write_hit[lane]),
       .match_entry    (match_entry[4 * lane +: 4]),
       .hit_valid      (hit_valid[lane]),
@@ -339,8 +338,8 @@ module wpf_slice #(
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .clear_done    (clear_done),
-    .select_valid  (select_valid),
-    .payload_valid (payload_valid),
+    .select_count  (select_count),
+    .payload_count (payload_count),
     .hit_valid     (hit_valid),
     .credit_held   (credit_held),
     .lanes_held    (lanes_held),

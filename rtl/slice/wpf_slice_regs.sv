@@ -12,8 +12,8 @@ module wpf_slice_regs #(
   output logic                        cfg_ack,
   output logic [31:0]                 cfg_rdata,
   input  logic                        clear_done,
-  input  logic [3:0]                  select_valid,
-  input  logic [3:0]                  payload_valid,
+  input  logic [2:0]                  select_count,
+  input  logic [2:0]                  payload_count,
   input  logic [1:0]                  hit_valid,
   input  logic                        credit_held,
   input  logic                        lanes_held,
@@ -186,14 +186,12 @@ module wpf_slice_regs #(
       if (counter_clear && read_select[2]) begin
         events_count <= 32'd0;
       end else begin
-        events_count <= events_count + 32'(select_valid[0]) + 32'(select_valid[1])
-                      + 32'(select_valid[2]) + 32'(select_valid[3]);
+        events_count <= events_count + 32'(select_count);
       end
       if (counter_clear && read_select[3]) begin
         marked_count <= 32'd0;
       end else begin
-        marked_count <= marked_count + 32'(payload_valid[0]) + 32'(payload_valid[1])
-                      + 32'(payload_valid[2]) + 32'(payload_valid[3]);
+        marked_count <= marked_count + 32'(payload_count);
       end
       if (counter_clear && read_select[4]) begin
         hits_count <= 32'd0;
