@@ -7,7 +7,6 @@ module wpf_bank_clear (
   output logic       clear_done
 );
 
-  // All eight banks are written together, one word per cycle.
   assign clear_write = rst_n & ~clear_done;
 
   always_ff @(posedge clk) begin

@@ -14,7 +14,7 @@ module wpf_log_space (
   // ports hold one each from reset.
   localparam logic [6:0] SPARE_AT_RESET = 7'd38;
 
-  logic [6:0]      spare;
+  logic [6:0]      spare;      // less the credits returned at the last edge
   logic [3:0][2:0] held;
   logic [1:0]      start;      // port served first when places are short
 
@@ -24,19 +24,23 @@ module wpf_log_space (
   assign freed = 4'(unmarked[0]) + 4'(unmarked[1]) + 4'(unmarked[2]) + 4'(unmarked[3])
                + 4'(lane_free[0]) + 4'(lane_free[1]) + 4'(popped);
 
+  // AVAILABLE PLACES
+  // The credits returned at the last edge are taken off here, from their pin
+  // register, which keeps the place count off the late grant path.
+  logic [6:0] available;
+
+  assign available = spare - 7'(tap_credit[0]) - 7'(tap_credit[1]) - 7'(tap_credit[2]) - 7'(tap_credit[3]);
+
   // CREDIT RETURN
-  // With four or more places spare every demand is met, which is the usual
-  // case. Otherwise demands are met in rotating port order up to the spare
-  // count. The grant comes late in the cycle, so the state updates below are
-  // formed ahead of it and only selected by it.
+  // Every demand is met while four or more places are available. Otherwise
+  // demands are met in rotating port order up to the available count.
   logic       plenty;
   logic [3:0] waiting;
   logic [3:0] demand;
   logic [3:0] rationed;
   logic [3:0] returned;
-  logic [2:0] returned_count;
 
-  assign plenty = spare >= 7'd4;
+  assign plenty = available >= 7'd4;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
@@ -52,21 +56,17 @@ module wpf_log_space (
     rationed = 4'd0;
     for (int offset = 0; offset < 4; offset++) begin
       if (demand[2'(start + 2'(offset))]) begin
-        rationed[2'(start + 2'(offset))] = 3'(ahead) < 3'(spare);
+        rationed[2'(start + 2'(offset))] = 3'(ahead) < 3'(available);
         ahead = ahead + 2'd1;
       end
     end
   end
 
   assign returned = plenty ? demand : rationed;
-  assign returned_count = 3'(returned[0]) + 3'(returned[1]) + 3'(returned[2]) + 3'(returned[3]);
 
   // STATE
-  logic [6:0]      spare_with_freed;
   logic [3:0][2:0] held_next;
   logic [3:0]      still_held;
-
-  assign spare_with_freed = spare + 7'(freed);
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
@@ -87,13 +87,7 @@ module wpf_log_space (
       tap_credit <= 4'd0;
       credit_held <= 1'b0;
     end else begin
-      case (returned_count)
-        3'd0: spare <= spare_with_freed;
-        3'd1: spare <= spare_with_freed - 7'd1;
-        3'd2: spare <= spare_with_freed - 7'd2;
-        3'd3: spare <= spare_with_freed - 7'd3;
-        default: spare <= spare_with_freed - 7'd4;
-      endcase
+      spare <= available + 7'(freed);
       held <= held_next;
       start <= start + 2'd1;
       tap_credit <= returned;
@@ -104,7 +98,8 @@ module wpf_log_space (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (spare_with_freed >= 7'(returned_count) && spare_with_freed - 7'(returned_count) <= 7'd66)
+      assert (spare >= 7'(tap_credit[0]) + 7'(tap_credit[1]) + 7'(tap_credit[2]) + 7'(tap_credit[3])
+              && available + 7'(freed) <= 7'd66)
         else $error("log place count out of range");
     end
   end

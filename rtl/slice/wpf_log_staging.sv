@@ -115,8 +115,6 @@ module wpf_log_staging (
   // RECORD
   // The low half of the timestamp is the stamp itself. The high half is the
   // current count, less one when the low count has wrapped since the stamp.
-  // Both high halves come from the time register alone and each slot forms
-  // its own borrow, so only a select follows the drain choice.
   logic [SLOT_WIDTH-1:0] record_slot;
   logic [1:0]            record_port;
   logic [3:0]            record_entry;

@@ -76,8 +76,8 @@ module wpf_marked_queue (
   assign second_slot = rotate(read_slot, 3'd1);
 
   // READ
-  // The queue is four columns of three entries, slot 4 * row + column. Two
-  // neighbouring slots are always in different columns.
+  // Slot 4 * row + column. Four neighbouring slots are always in different
+  // columns, so each column has one read and one write port.
   logic [DEPTH-1:0]                    read_window;
   logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_output;
   logic [COLUMNS-1:0]                  read_column;
@@ -152,11 +152,9 @@ module wpf_marked_queue (
   assign lanes_held = (candidate0_valid & ~take0) | (candidate1_valid & take0 & ~take1);
 
   // QUEUE WRITE
-  // Every arrival is written in port order from the write slot, also when a
-  // lane takes it at once, and the read slot then steps over it. The entry
-  // loads thus depend on registers alone. The grant throttle keeps the stored
-  // and arriving events at twelve or fewer. At most four neighbouring slots
-  // are written, one in each column, so each column has a single input.
+  // Every arrival is written from the write slot in port order, also one
+  // that a lane takes at once, so the entry loads depend on registers alone.
+  // The grant throttle keeps stored and arriving events to twelve.
   logic [3:0][DEPTH-1:0]               target;
   logic [DEPTH-1:0]                    entry_load;
   logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_input;
@@ -191,7 +189,6 @@ module wpf_marked_queue (
   end
 
   // POINTERS
-  // The sums are formed ahead of the late take decision, which only selects.
   logic [3:0] count_with_arrivals;
 
   assign count_with_arrivals = count + 4'(arriving);

@@ -91,9 +91,8 @@ module wpf_slice_regs #(
   end
 
   // REGISTER SELECT
-  // Register addresses are decoded into one-hot flags from the pin register
-  // when the command is taken, so reads are a single AND-OR level after
-  // registers and writes compare no address.
+  // Addresses are decoded from the pin register as the command is taken, so
+  // the read multiplexer and the write enables start from one-hot flags.
   localparam int READ_SOURCES = 6 + 7 * WATCH_ENTRIES;
 
   logic [READ_SOURCES-1:0] pin_select;
