@@ -56,15 +56,18 @@ module wpf_crossbar (
   end
 
   // BANK PINS
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      bank_enable[bank] = clear_write | bitmap_request[bank] | (|bank_grant[bank]);
-      bank_write[bank] = clear_write | (bitmap_request[bank] & bitmap_write);
-      bank_address[8 * bank +: 8] = ({8{clear_write}} & clear_word) | ({8{bitmap_request[bank]}} & bitmap_word);
-      for (int port = 0; port < 4; port++) begin
-        bank_address[8 * bank +: 8] |= {8{bank_grant[bank][port]}} & head_word[8 * port +: 8];
-      end
-    end
+  for (genvar bank = 0; bank < 8; bank++) begin : g_pins
+    logic [3:0] granted;
+
+    assign granted = bank_grant[bank];
+    assign bank_enable[bank] = clear_write | bitmap_request[bank] | (|granted);
+    assign bank_write[bank] = clear_write | (bitmap_request[bank] & bitmap_write);
+    assign bank_address[8 * bank +: 8] = ({8{clear_write}} & clear_word)
+                                       | ({8{bitmap_request[bank]}} & bitmap_word)
+                                       | ({8{granted[0]}} & head_word[7:0])
+                                       | ({8{granted[1]}} & head_word[15:8])
+                                       | ({8{granted[2]}} & head_word[23:16])
+                                       | ({8{granted[3]}} & head_word[31:24]);
   end
 
   assign bank_wdata = clear_write ? 32'd0 : bitmap_wdata;

@@ -132,10 +132,11 @@ module wpf_log_staging (
   assign time_high = time_now[47:16];
   assign time_high_before = time_now[47:16] - 32'd1;
 
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      wrapped[slot] = slot_data[slot][SLOT_WIDTH-7 -: 16] > time_now[15:0];
-    end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_wrapped
+    logic [SLOT_WIDTH-1:0] data;
+
+    assign data = slot_data[slot];
+    assign wrapped[slot] = data[SLOT_WIDTH-7 -: 16] > time_now[15:0];
   end
 
   assign record_slot = slot_data[drain_slot];

@@ -155,13 +155,13 @@ module wpf_marked_queue (
   // Every arrival is written from the write slot in port order, also one
   // that a lane takes at once, so the entry loads depend on registers alone.
   // The grant throttle keeps stored and arriving events to twelve.
-  logic [3:0][DEPTH-1:0]               target;
+  logic [4*DEPTH-1:0]                  target;      // port p at [DEPTH*p +: DEPTH]
   logic [DEPTH-1:0]                    entry_load;
   logic [COLUMNS-1:0][EVENT_WIDTH-1:0] column_input;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      target[port] = {DEPTH{payload_valid[port]}} & rotate(write_slot, 3'(rank[port]));
+      target[DEPTH * port +: DEPTH] = {DEPTH{payload_valid[port]}} & rotate(write_slot, 3'(rank[port]));
     end
   end
 
@@ -170,8 +170,8 @@ module wpf_marked_queue (
     column_input = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       for (int port = 0; port < 4; port++) begin
-        entry_load[slot] |= target[port][slot];
-        column_input[slot % COLUMNS] |= arrival[port] & {EVENT_WIDTH{target[port][slot]}};
+        entry_load[slot] |= target[DEPTH * port + slot];
+        column_input[slot % COLUMNS] |= arrival[port] & {EVENT_WIDTH{target[DEPTH * port + slot]}};
       end
     end
   end
