@@ -60,6 +60,8 @@ module wpf_log_fifo (
   end
 
   // OUTPUT REGISTERS
+  // A record reaches log_valid and log_data three cycles after the cycle in
+  // which log_pop is high: pin register, macro read, output register.
   logic read_done;
 
   always_ff @(posedge clk) begin
