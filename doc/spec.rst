@@ -75,7 +75,9 @@ Slice (``wpf_slice``, one for each group of four ports):
   dropped and marked events enter the marked queue (12 entries).
 - Two confirm lanes, each comparing one marked event per cycle against all
   watch entries.
-- ``WATCH_ENTRIES`` watch entries in flops (planned 8, allowed 6 to 10).
+- ``WATCH_ENTRIES`` watch entries in flops, allowed 6 to 10. Trial synthesis
+  gave 39,300 cells a slice with 8 entries, above the planned 25,000, so the
+  slice is built with 6, the value nearest the plan.
 - Log FIFO of 64 records on four fakeregfile_64x64 macros side by side, with a
   two-record staging buffer in front of it.
 - Slice registers, counters and the bank clear engine.

@@ -1,6 +1,6 @@
 // Confirm lane that compares one marked event against every watch entry.
 module wpf_confirm_lane #(
-  parameter int WATCH_ENTRIES = 8
+  parameter int WATCH_ENTRIES = 6
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

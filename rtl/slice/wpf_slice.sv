@@ -1,6 +1,6 @@
 // Watch slice serving four design-memory ports.
 module wpf_slice #(
-  parameter int WATCH_ENTRIES = 8
+  parameter int WATCH_ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Slice registers, counters and bitmap access on the configuration bus.
 module wpf_slice_regs #(
-  parameter int WATCH_ENTRIES = 8
+  parameter int WATCH_ENTRIES = 6
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

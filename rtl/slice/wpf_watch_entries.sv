@@ -1,6 +1,6 @@
 // Watch entry registers, written one 32-bit word at a time.
 module wpf_watch_entries #(
-  parameter int WATCH_ENTRIES = 8
+  parameter int WATCH_ENTRIES = 6
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
