@@ -277,7 +277,8 @@ Slice s (base 0x800 + 0x200 s)
    * - 0x007
      - STALLS
      - RO, write clears
-     - cycles in which a credit was held or the lanes were held
+     - cycles in which a port holds a credit or the lanes were held for
+       staging room
    * - 0x040 + 8e
      - WATCH_LO(e)
      - RW
@@ -307,7 +308,10 @@ Slice s (base 0x800 + 0x200 s)
      - RW
      - [0] enable, [1] reads, [2] writes
 
-Entries e from 0 to ``WATCH_ENTRIES`` - 1 exist. Counters wrap at 2^32.
+Entries e from 0 to ``WATCH_ENTRIES`` - 1 exist (6 in this build). Counters
+wrap at 2^32. A write to a counter clears it, and an increment in the same
+cycle is lost. A write to TRIG_CTRL with bit 0 clear changes only the last
+stage. STATUS bit 1 shows ``trig_out`` as driven at the pin.
 
 To mark the page (m, g) of a slice, set bit g[7:3] of word m in bank
 g[2:0] XOR m[2:0].
@@ -367,7 +371,9 @@ Requests that meet
 Slice ports
 -----------
 
-Every input goes to a flop at the pin and every output comes from one.
+Every input goes to a flop at the pin and every output comes from one. The
+exceptions are ``scan_en`` and ``test_mode``, which are static in each mode and
+go straight to the clock gates and the macro enables.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +429,12 @@ Every input goes to a flop at the pin and every output comes from one.
    * - ``log_valid``, ``log_data``
      - out
      - 1, 256
-     - the popped record, a fixed number of cycles after ``log_pop``
+     - the popped record, 3 cycles after ``log_pop``; a pop of an empty FIFO
+       is ignored
    * - ``hit_valid``, ``hit_entry``, ``hit_write``
      - out
      - 2, 2 x 4, 2
-     - one hit per lane
+     - one hit per lane; the entry reads 0 without a hit
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 9, 32
@@ -435,7 +442,8 @@ Every input goes to a flop at the pin and every output comes from one.
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 1, 32
-     - access done, one cycle long, with read data
+     - access done, one cycle long, with read data (0 for a write); 3 cycles
+       after ``cfg_req``, 4 for BITMAP_DATA, and held until ``clear_done``
    * - ``clear_done``
      - out
      - 1

@@ -194,8 +194,9 @@ A write hit becomes a record in the staging buffer, lane 0's record ahead of
 lane 1's when both hit in one cycle. The staging buffer writes one record per
 cycle into the log FIFO. The lanes are loaded only when the staging buffer is
 sure to have room for the write events that they take. The decision is made
-from registered counts, so no path runs from the compare into it. Read events
-never wait for staging.
+from registered counts, so no path runs from the compare into it. Room is
+reserved for every marked write, hit or not. Lanes load in queue order, so a
+read waits for staging only when it stands behind a held write.
 
 Records of one slice reach the FIFO in the order of the marked queue, which
 is the grant order. For one port that is tap order.
@@ -316,7 +317,11 @@ counts for a stage when its slice, its entry and its type are all selected.
   not tap order.
 - When the last stage completes, ``trig_out`` rises at the next edge and stays
   high, and the sequencer is idle until it is armed again.
-- A target of 0 behaves as 1.
+- A target of 0 behaves as 1. A stage takes its target when it becomes
+  active, so a target written while its stage is active counts from the next
+  arming.
+- Arming clears the counts of all four stages. A stage beyond the last one is
+  never reached, because the sequencer stops when the last stage completes.
 
 Registers and the register port
 -------------------------------
