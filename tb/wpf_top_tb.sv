@@ -127,6 +127,16 @@ module wpf_top_tb;
     longint last_tap[PORTS];
     bit [63:0] memory[bit [31:0]];
 
+    // CREDIT MONITOR
+    // A port holds all 7 credits once the trace has been idle and the port
+    // itself has taken nothing for QUIET cycles, since places are then spare
+    // and every held credit has gone back.
+    localparam int QUIET = 64;
+    int since_quiet[PORTS];            // transfers since the port last held all credits
+    bit ready_low_seen[PORTS];
+    longint slice_transfers[SLICES];
+    longint slice_records[SLICES];
+
     // THROUGHPUT WINDOW
     bit window_on = 1'b0;
     longint window_cycles = 0;
@@ -212,10 +222,14 @@ module wpf_top_tb;
         stream_next[p] = 0;
         transfers[p] = 0;
         last_tap[p] = 0;
+        since_quiet[p] = 0;
+        ready_low_seen[p] = 1'b0;
       end
       for (int s = 0; s < SLICES; s++) begin
         traffic_banks[s] = 8'hFF;
         window_transfers[s] = 0;
+        slice_transfers[s] = 0;
+        slice_records[s] = 0;
         for (int i = 0; i < 2048; i++)
           bitmap_want[s][i] = '0;
       end
@@ -350,6 +364,8 @@ module wpf_top_tb;
       pending.push_back(ev);
       transfers[p]++;
       last_tap[p] = t;
+      since_quiet[p]++;
+      slice_transfers[p / 4]++;
       if (mode[p] == 2)
         stream_next[p] = t + 2;
       if (window_on)
@@ -577,6 +593,7 @@ module wpf_top_tb;
         fail($sformatf("slice %0d sequence %0d, expected %0d (%s)", s, r.data[255:224], next_sequence[s],
                        record_text(r.data)));
       next_sequence[s] = longint'(r.data[255:224]) + 1;
+      slice_records[s]++;
       if (int'(r.data[51:48]) == debug_port)
         note($sformatf("record %s", record_text(r.data)));
       received[int'(r.data[51:48])].push_back(r);
@@ -669,6 +686,25 @@ module wpf_top_tb;
       trig_seen = trig_out === 1'b1;
     endfunction
 
+    // tap_ready must be high while the port holds a credit
+    function void check_credits();
+      if (!reset_acted || core_closed) begin
+        for (int p = 0; p < PORTS; p++)
+          since_quiet[p] = 0;
+        return;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (trace_idle >= QUIET && cyc - last_tap[p] >= QUIET)
+          since_quiet[p] = 0;
+        if (tap_ready[p] !== 1'b1) begin
+          ready_low_seen[p] = 1'b1;
+          if (since_quiet[p] < 7)
+            fail($sformatf("tap_ready low on port %0d after %0d transfers, it still holds %0d credits", p,
+                           since_quiet[p], 7 - since_quiet[p]));
+        end
+      end
+    endfunction
+
     function void core_tick();
       for (int p = 0; p < PORTS; p++) begin
         tap_rdata_drive[64*p +: 64] = rdata_due[p] ? rdata_value[p] : {$urandom, $urandom};
@@ -678,6 +714,7 @@ module wpf_top_tb;
       if (reset_acted && !core_closed)
         collect_trace();
       watch_trigger();
+      check_credits();
       if (window_on)
         window_cycles++;
       drive_taps();
@@ -1012,6 +1049,32 @@ module wpf_top_tb;
       trig_seen = 1'b0;
     endtask
 
+    // the specification allows 6 to 10 entries
+    task find_entries();
+      bit [31:0] data;
+      n_entries = 6;
+      for (int e = 6; e <= 10; e++) begin
+        reg_write(watch_reg(0, e, WATCH_LO), 32'hA5A5_0000 | e);
+        reg_read(watch_reg(0, e, WATCH_LO), data);
+        if (data != (32'hA5A5_0000 | e))
+          break;
+        n_entries = e + 1;
+      end
+      note($sformatf("%0d watch entries", n_entries));
+      for (int e = 6; e < n_entries; e++)
+        reg_write(watch_reg(0, e, WATCH_LO), 0);
+    endtask
+
+    task clear_stalls();
+      for (int s = 0; s < SLICES; s++)
+        reg_write(slice_reg(s, STALLS), $urandom);
+    endtask
+
+    task expect_stalls(int low, int high, string what);
+      for (int s = 0; s < SLICES; s++)
+        reg_expect_range(slice_reg(s, STALLS), low, high, $sformatf("slice %0d STALLS %s", s, what));
+    endtask
+
     // stage 0 counts every hit and never completes
     task count_every_hit();
       set_stage(0, 16'hFFFF, 6'h3F, 16'hFFFF);
@@ -1179,6 +1242,8 @@ module wpf_top_tb;
         "backpressure": test_backpressure();
         "registers": test_registers();
         "trigger": test_trigger();
+        "compare": test_compare();
+        "credits": test_credits();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d records checked", records));
@@ -1266,6 +1331,7 @@ module wpf_top_tb;
 
       // single events
       worst = 0;
+      clear_stalls();
       set_stage(0, 1, 6'h3F, 16'hFFFF);
       for (int p = 0; p < PORTS; p++) begin
         arm(0);
@@ -1279,11 +1345,14 @@ module wpf_top_tb;
         if (latency > worst)
           worst = latency;
       end
+      expect_stalls(0, 0, "after single events");
 
-      // all sixteen ports in one cycle, on distinct banks within each slice
+      // All sixteen ports in one cycle, on distinct banks within each slice. The
+      // staging buffer holds the second pair of write hits of every slice for one cycle.
       for (int target = 8; target <= 16; target += 8) begin
         set_stage(0, target, 6'h3F, 16'hFFFF);
         arm(0);
+        clear_stalls();
         for (int p = 0; p < PORTS; p++)
           add(p, latency_addr(p, 1), 8'($urandom_range(255, 1)), {$urandom, $urandom});
         fire(t);
@@ -1294,6 +1363,7 @@ module wpf_top_tb;
                          target == 8 ? 8 : 10));
         if (latency > worst)
           worst = latency;
+        expect_stalls(1, 1, "after four write hits in one cycle");
       end
       $display("FIGURE trigger_latency_cycles %0d", worst);
 
@@ -1301,6 +1371,7 @@ module wpf_top_tb;
       s = $urandom_range(3);
       set_stage(0, 24, 6'h3F, 16'hFFFF);
       arm(0);
+      clear_stalls();
       for (int burst = 0; burst < 6; burst++)
         for (int l = 0; l < 4; l++)
           add(4 * s + l, latency_addr(4 * s + l, burst + 2), 8'h00, {$urandom, $urandom});
@@ -1312,12 +1383,14 @@ module wpf_top_tb;
       if (latency + (t - first) > 10 + 24)
         fail($sformatf("lane burst: 24 hits took %0d cycles from the first tap", latency + (t - first)));
       $display("FIGURE lane_burst_latency_cycles %0d", lane_burst);
+      expect_stalls(0, 0, "after read hits, which never wait for staging");
 
       // log contention: back-to-back write hits on two ports of one slice
       s = $urandom_range(3);
       for (int target = 2; target <= 12; target += 10) begin
         set_stage(0, target, 6'h3F, 16'hFFFF);
         arm(0);
+        clear_stalls();
         for (int burst = 0; burst < 6; burst++)
           for (int l = 0; l < 2; l++)
             add(4 * s + l, latency_addr(4 * s + l, burst + 8), 8'($urandom_range(255, 1)), {$urandom, $urandom});
@@ -1329,6 +1402,7 @@ module wpf_top_tb;
         if (latency > 10 + target)
           fail($sformatf("log burst: %0d hits took %0d cycles from the first tap", target, latency));
         wait_cycles(30);
+        reg_expect_range(slice_reg(s, STALLS), 1, 12, $sformatf("slice %0d STALLS after the log burst", s));
       end
       drain();
     endtask
@@ -1716,6 +1790,7 @@ module wpf_top_tb;
       drain();
       for (int k = 0; k < SLICES; k++)
         check_counters(k);
+      flow_control();
     endtask
 
     // REGISTERS
@@ -1767,17 +1842,7 @@ module wpf_top_tb;
       reg_expect(REG_STATUS, 32'h5, "STATUS armed");
 
       // watch entries that exist
-      n_entries = 6;
-      for (e = 6; e <= 10; e++) begin
-        reg_write(watch_reg(0, e, WATCH_LO), 32'hA5A5_0000 | e);
-        reg_read(watch_reg(0, e, WATCH_LO), data);
-        if (data != (32'hA5A5_0000 | e))
-          break;
-        n_entries = e + 1;
-      end
-      note($sformatf("%0d watch entries", n_entries));
-      for (e = 6; e < n_entries; e++)
-        reg_write(watch_reg(0, e, WATCH_LO), 0);
+      find_entries();
       for (e = n_entries; e < MAX_ENTRIES; e += 3)
         reg_expect(watch_reg(0, e, WATCH_LO), 32'h0, $sformatf("WATCH_LO(%0d), beyond the entries", e));
 
@@ -1818,6 +1883,17 @@ module wpf_top_tb;
       end
       for (int f = 0; f < 7; f++)
         reg_write(watch_reg(s, e, f), 0);
+
+      // every watch word of every slice, all written before any is read back
+      for (int k = 0; k < SLICES; k++)
+        for (int i = 0; i < n_entries; i++)
+          for (int f = 0; f < 7; f++)
+            reg_write(watch_reg(k, i, f), f == WATCH_CTRL ? $urandom & ~32'h1 : $urandom);
+      for (int k = 0; k < SLICES; k++)
+        for (int i = 0; i < n_entries; i++)
+          for (int f = 0; f < 7; f++)
+            reg_expect(watch_reg(k, i, f), watch[k][8 * i + f],
+                       $sformatf("slice %0d WATCH field %0d of entry %0d after writing all entries", k, f, i));
       unmapped = '{9'h003, 9'h008, 9'h03F, 9'h047, 9'h1FF};
       unmapped.push_back(9'h040 + 9'(8 * n_entries));
       foreach (unmapped[i]) begin
@@ -2036,6 +2112,221 @@ module wpf_top_tb;
       check_group();
       expect_sequencer_state("after the read hit");
       drain();
+
+      // every compare bit in both lanes, and the stage selection by entry
+      compare_sweep();
+      drain();
+      for (int s = 0; s < SLICES; s++)
+        check_counters(s);
+    endtask
+
+    // WATCH ENTRY COMPARE
+    // Fallback entry j covers page high j of memory 0x50, and lane l of a
+    // slice is fed from port 4s+l on bank l.
+    function bit [31:0] compare_addr(int lane, int high, int word);
+      return make_addr(8'h50, page_on_bank(8'h50, lane, high), 16'(word));
+    endfunction
+
+    // event whose new word is target, with the bytes split between write data and prior contents
+    function void add_word(int p, bit [31:0] addr, bit write, bit [63:0] target);
+      bit [7:0] be;
+      bit [63:0] noise;
+      bit [63:0] wdata;
+      bit [63:0] prior;
+      be = write ? 8'($urandom_range(255, 1)) : 8'h00;
+      noise = {$urandom, $urandom};
+      for (int b = 0; b < 8; b++) begin
+        wdata[8*b +: 8] = be[b] ? target[8*b +: 8] : noise[8*b +: 8];
+        prior[8*b +: 8] = be[b] ? ~noise[8*b +: 8] : target[8*b +: 8];
+      end
+      memory[addr] = prior;
+      add(p, addr, be, wdata);
+    endfunction
+
+    task test_compare();
+      watchdog_cycles = 60000;
+      init_run();
+      compare_sweep();
+      drain();
+      for (int s = 0; s < SLICES; s++)
+        check_counters(s);
+    endtask
+
+    task compare_sweep();
+      bit [63:0] value[SLICES];
+      bit [63:0] spread;
+      bit [63:0] mask;
+      bit [63:0] target;
+      bit [15:0] selection[4];
+      int high[2];
+      int word;
+      int counted;
+      longint t;
+      find_entries();
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int j = 1; j < n_entries; j++)
+          for (int l = 0; l < 2; l++)
+            mark(s, 8'h50, page_on_bank(8'h50, l, j));
+        value[s] = {$urandom, $urandom};
+      end
+      flush_bitmap();
+      for (int s = 0; s < SLICES; s++)
+        for (int j = 1; j < n_entries; j++)
+          set_entry(s, j, make_addr(8'h50, 8 * j, 0), make_addr(8'h50, 8 * j + 7, 16'hFFFF), 0, 0,
+                    CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
+      spread = {$urandom, $urandom};
+      trig_must_stay_low = 1'b1;
+
+      // each stage selection splits the entries on one bit of the entry number
+      selection = '{16'h5555, 16'h3333, 16'h0F0F, 16'h00FF};
+      word = 0;
+
+      // Phases: full mask on the value, full mask on its complement, then a
+      // partial mask and its complement. Group g flips word bit g, the last none.
+      for (int phase = 0; phase < 4; phase++) begin
+        case (phase)
+          0, 1: mask = '1;
+          2: mask = spread;
+          default: mask = ~spread;
+        endcase
+        for (int s = 0; s < SLICES; s++)
+          set_entry(s, 0, make_addr(8'h50, 0, 0), make_addr(8'h50, 8'hFF, 16'hFFFF),
+                    phase == 1 ? ~value[s] : value[s], mask, CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
+        set_stage(0, 16'hFFFF, 6'h3F, selection[phase]);
+        arm(0);
+        counted = 0;
+        for (int g = 0; g <= 64; g++) begin
+          high[0] = 1 + g % (n_entries - 1);
+          high[1] = 1 + (g + 1) % (n_entries - 1);
+          for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < 2; l++) begin
+              target = (phase == 1 ? ~value[s] : value[s]) ^ (g < 64 ? 64'h1 << g : 64'h0);
+              add_word(4 * s + l, compare_addr(l, high[l], word), l == 0 || g % 2 == 0, target);
+              word++;
+            end
+          fire(t);
+          foreach (group_hits[i])
+            if (stage_selects(0, group_hits[i]))
+              counted++;
+          wait_cycles(6);
+        end
+        wait_cycles(20);
+        reg_expect(stage_reg(0, STAGE_COUNT), counted,
+                   $sformatf("STAGE_COUNT(0) with entry selection %04h, phase %0d", selection[phase], phase));
+      end
+    endtask
+
+    // FLOW CONTROL
+    function bit [31:0] credit_addr(int p, int n);
+      return make_addr(8'h60, page_on_bank(8'h60, 2 * (p % 4), $urandom_range(31)), 16'(n));
+    endfunction
+
+    task test_credits();
+      watchdog_cycles = 60000;
+      init_run();
+      flow_control();
+    endtask
+
+    // starts with the taps idle and the trace drained
+    task flow_control();
+      longint first;
+      longint last;
+      longint earlier[PORTS];
+      longint start;
+      longint start_transfers[SLICES];
+      longint start_records[SLICES];
+      longint outstanding;
+      int m;
+
+      // Short bursts from a full count of credits, each port on its own bank.
+      // Memory 0x60 is not marked, so no event holds a log place for long.
+      for (int k = 1; k <= 7; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          earlier[p] = transfers[p];
+          for (int i = 0; i < k; i++)
+            add(p, credit_addr(p, 16 * k + i), 8'($urandom_range(255)), {$urandom, $urandom});
+        end
+        burst_fire(first, last);
+        for (int p = 0; p < PORTS; p++)
+          if (transfers[p] - earlier[p] != k || last_tap[p] != first + k - 1)
+            fail($sformatf("port %0d: burst of %0d from full credit took cycles %0d to %0d", p, k, first,
+                           last_tap[p]));
+        wait_cycles(QUIET + $urandom_range(8, 2));
+      end
+
+      // a long stream per port on its own bank: the refill time of 5 is within the 7 credits
+      for (int p = 0; p < PORTS; p++) begin
+        earlier[p] = transfers[p];
+        for (int i = 0; i < 300; i++)
+          add(p, credit_addr(p, 256 + i), 8'($urandom_range(255)), {$urandom, $urandom});
+      end
+      burst_fire(first, last);
+      for (int p = 0; p < PORTS; p++)
+        if (transfers[p] - earlier[p] != 300 || last_tap[p] != first + 299)
+          fail($sformatf("port %0d: stream of 300 on its own bank took cycles %0d to %0d", p, first, last_tap[p]));
+      wait_cycles(QUIET + 8);
+
+      // Write hits on every port. The trace saturates, the log FIFOs fill, and
+      // credits are held. Transferred events that have not left as records
+      // hold log places, and a slice has 66 of them.
+      for (int s = 0; s < SLICES; s++) begin
+        m = 8'h70 + s;
+        traffic_memory[s].delete();
+        traffic_memory[s].push_back(m);
+        for (int b = 0; b < BANKS; b++)
+          bitmap_want[s][b * 256 + m] = 32'hFFFF_FFFF;
+      end
+      flush_bitmap();
+      for (int s = 0; s < SLICES; s++)
+        set_entry(s, 0, make_addr(8'h70 + s, 0, 0), make_addr(8'h70 + s, 8'hFF, 16'hFFFF), 0, 0,
+                  CTRL_ENABLE | CTRL_WRITES);
+      count_every_hit();
+      all_hits_lo = 0;
+      all_hits_hi = 0;
+      clear_stalls();
+      for (int s = 0; s < SLICES; s++) begin
+        start_transfers[s] = slice_transfers[s];
+        start_records[s] = slice_records[s];
+      end
+      for (int p = 0; p < PORTS; p++)
+        ready_low_seen[p] = 1'b0;
+      write_pct = 100;
+      sticky_pct = 100;
+      random_traffic(100);
+      start = cyc;
+      while (cyc < start + 1500) begin
+        @(negedge clk);
+        for (int s = 0; s < SLICES; s++) begin
+          // allow for records between the pop and the trace output
+          outstanding = (slice_transfers[s] - start_transfers[s]) - (slice_records[s] - start_records[s]);
+          if (outstanding > 66 + 8) begin
+            fail($sformatf("slice %0d has %0d write hits taken and not yet on the trace, places are 66", s,
+                           outstanding));
+            start_transfers[s] = slice_transfers[s];
+            start_records[s] = slice_records[s];
+          end
+        end
+        if (cyc == start + 300) begin
+          window_trace = 0;
+          window_cycles = 0;
+          window_on = 1'b1;
+        end
+      end
+      window_on = 1'b0;
+      note($sformatf("log full: trace busy in %0d of %0d cycles", window_trace, window_cycles));
+      if (window_trace != window_cycles)
+        fail($sformatf("trace output idle in %0d cycles while every slice had records", window_cycles - window_trace));
+      for (int p = 0; p < PORTS; p++)
+        if (!ready_low_seen[p])
+          fail($sformatf("port %0d never lost tap_ready while its write hits outran the trace", p));
+      // the lanes are still held while the counters are read
+      for (int s = 0; s < SLICES; s++)
+        reg_expect_range(slice_reg(s, STALLS), 1, cyc - start + 500, $sformatf("slice %0d STALLS with the log full", s));
+      drain();
+      for (int s = 0; s < SLICES; s++)
+        check_counters(s);
+      check_stage_count();
     endtask
 
   endclass
