@@ -1383,7 +1383,7 @@ module wpf_top_tb;
       if (latency + (t - first) > 10 + 24)
         fail($sformatf("lane burst: 24 hits took %0d cycles from the first tap", latency + (t - first)));
       $display("FIGURE lane_burst_latency_cycles %0d", lane_burst);
-      expect_stalls(0, 0, "after read hits, which never wait for staging");
+      expect_stalls(0, 0, "after read hits with no write ahead of them");
 
       // log contention: back-to-back write hits on two ports of one slice
       s = $urandom_range(3);
@@ -2115,6 +2115,7 @@ module wpf_top_tb;
 
       // every compare bit in both lanes, and the stage selection by entry
       compare_sweep();
+      selection_sweep();
       drain();
       for (int s = 0; s < SLICES; s++)
         check_counters(s);
@@ -2147,6 +2148,7 @@ module wpf_top_tb;
       watchdog_cycles = 60000;
       init_run();
       compare_sweep();
+      selection_sweep();
       drain();
       for (int s = 0; s < SLICES; s++)
         check_counters(s);
@@ -2215,6 +2217,55 @@ module wpf_top_tb;
         reg_expect(stage_reg(0, STAGE_COUNT), counted,
                    $sformatf("STAGE_COUNT(0) with entry selection %04h, phase %0d", selection[phase], phase));
       end
+    endtask
+
+    // Each stage in turn is made active by single hits on the stages before it,
+    // and then counts hits on every entry from both lanes of every slice.
+    task selection_sweep();
+      bit [5:0] select[6];
+      bit [15:0] entries[6];
+      int lane_entry;
+      longint t;
+      select = '{6'h3F, 6'h3F, 6'h3F, 6'h3F, 6'h05 | SELECT_READS, 6'h0A | SELECT_WRITES};
+      entries = '{16'h5555, 16'h3333, 16'h0F0F, 16'h00FF, 16'hFFFF, 16'hFFFF};
+
+      // entry e takes page high e of memory 0x50, and nothing else
+      for (int s = 0; s < SLICES; s++) begin
+        for (int l = 0; l < 2; l++)
+          mark(s, 8'h50, page_on_bank(8'h50, l, 0));
+        set_entry(s, 0, make_addr(8'h50, 0, 0), make_addr(8'h50, 8'h07, 16'hFFFF), 0, 0,
+                  CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
+      end
+      flush_bitmap();
+      trig_must_stay_low = 1'b1;
+
+      for (int k = 0; k < 4; k++)
+        for (int pattern = 0; pattern < 6; pattern++) begin
+          for (int opening = 0; opening < k; opening++)
+            set_stage(opening, 1, 6'h3F, 16'hFFFF);
+          set_stage(k, 16'hFFFF, select[pattern], entries[pattern]);
+          arm(3);
+          for (int opening = 0; opening < k; opening++) begin
+            add_word(0, compare_addr(0, $urandom_range(n_entries - 1), $urandom), 1'b0, {$urandom, $urandom});
+            fire(t);
+            sequencer_cycle(group_hits);
+            wait_cycles(10);
+          end
+          for (int e = 0; e < n_entries; e++) begin
+            for (int s = 0; s < SLICES; s++)
+              for (int l = 0; l < 2; l++) begin
+                lane_entry = (e + l * (s + 1)) % n_entries;
+                add_word(4 * s + l, compare_addr(l, lane_entry, $urandom), (e + l + s) % 2 == 1,
+                         {$urandom, $urandom});
+              end
+            fire(t);
+            sequencer_cycle(group_hits);
+            wait_cycles(4);
+          end
+          wait_cycles(12);
+          expect_sequencer_state($sformatf("stage %0d counting with selection %02h and entries %04h", k,
+                                           select[pattern], entries[pattern]));
+        end
     endtask
 
     // FLOW CONTROL
