@@ -1,0 +1,59 @@
+source flow/common/open.tcl
+source flow/slice/plan.tcl
+open_stage build/wpf_slice/pdn.odb constraints/wpf_slice_func.sdc
+
+set reports build/wpf_slice/reports
+file mkdir $reports
+
+# PORT BUFFERS
+# Synthesis buffers are removed so that the timing-driven placer and
+# repair_design buffer from placed wires. Every port then gets a buffer of
+# its own.
+remove_buffers
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
+  > $reports/place_endpoints.rpt
+report_design_area
+
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
+  dict incr counts $flavour
+}
+puts "cells by flavour: $counts"
+
+save_stage build/wpf_slice/place.odb
+
+# CONGESTION
+# A quick global route on the placed cells. Its wires are not kept.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/groute_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
+  > $reports/groute_endpoints.rpt
