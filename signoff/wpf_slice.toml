@@ -26,3 +26,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Slice budgets are the project's own: every pin has a flop behind it, so the
+# top takes 60% of the period for its wires and registers.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
