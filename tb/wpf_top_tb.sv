@@ -1950,6 +1950,18 @@ module wpf_top_tb;
         for (int r = 0; r < 4; r++)
           reg_expect(slice_reg(k, EVENTS + 9'(r)), 32'h0, $sformatf("slice %0d counter %0d after clearing", k, r));
       end
+
+      // Records across the wrap of the 16-bit stamp, where the high part of
+      // the timestamp comes from the count before the wrap.
+      while (cyc + offset < 65536 - 200)
+        @(negedge clk);
+      random_traffic(50);
+      while (cyc + offset < 65536 + 200)
+        @(negedge clk);
+      note($sformatf("traffic across timestamp 65536 up to %0d", cyc + offset));
+      drain();
+      for (int k = 0; k < SLICES; k++)
+        check_counters(k);
     endtask
 
     // TRIGGER SEQUENCER
