@@ -134,6 +134,8 @@ module wpf_top_tb;
     localparam int QUIET = 64;
     int since_quiet[PORTS];            // transfers since the port last held all credits
     bit ready_low_seen[PORTS];
+    bit order_log_on = 1'b0;
+    int order_log[SLICES][$];          // local ports of a slice's records, in sequence order
     longint slice_transfers[SLICES];
     longint slice_records[SLICES];
 
@@ -594,6 +596,8 @@ module wpf_top_tb;
                        record_text(r.data)));
       next_sequence[s] = longint'(r.data[255:224]) + 1;
       slice_records[s]++;
+      if (order_log_on)
+        order_log[s].push_back(int'(r.data[49:48]));
       if (int'(r.data[51:48]) == debug_port)
         note($sformatf("record %s", record_text(r.data)));
       received[int'(r.data[51:48])].push_back(r);
@@ -1644,6 +1648,7 @@ module wpf_top_tb;
       longint start;
       longint per_port[4];
       int s;
+      int first_slice;
       bit [31:0] data;
       watchdog_cycles = 60000;
       init_run();
@@ -1693,40 +1698,110 @@ module wpf_top_tb;
       withdraw_offers();
       wait_cycles(60);
 
-      // four ports of one slice on one bank: one grant per cycle, shared round robin. Every event is a write
-      // to a marked page, so an event taken twice or taken while tap_ready is low shows in the records.
-      s = $urandom_range(3);
-      traffic_banks[s] = 8'h01;
+      // Four ports of one slice on one bank, each slice in turn: one grant per cycle, shared round robin.
+      // Every event is a write to a marked page, so an event taken twice or taken while tap_ready is low
+      // shows in the records. The port queues run full here.
       write_pct = 100;
-      for (int m = 0; m < 4; m++)
-        bitmap_want[s][m] = 32'hFFFF_FFFF;
-      flush_bitmap();
-      for (int l = 0; l < 4; l++) begin
-        rate_pct[4 * s + l] = 100;
-        mode[4 * s + l] = 1;
+      first_slice = $urandom_range(3);
+      for (int turn = 0; turn < SLICES; turn++) begin
+        s = (first_slice + turn) % SLICES;
+        traffic_banks[s] = 8'h01;
+        for (int m = 0; m < 4; m++)
+          bitmap_want[s][m] = 32'hFFFF_FFFF;
+        flush_bitmap();
+        for (int l = 0; l < 4; l++) begin
+          rate_pct[4 * s + l] = 100;
+          mode[4 * s + l] = 1;
+        end
+        wait_cycles(50);
+        for (int l = 0; l < 4; l++)
+          per_port[l] = transfers[4 * s + l];
+        start = cyc;
+        wait_cycles(400);
+        taken = 0;
+        for (int l = 0; l < 4; l++) begin
+          per_port[l] = transfers[4 * s + l] - per_port[l];
+          taken += per_port[l];
+          if (per_port[l] < 80)
+            fail($sformatf("port %0d took %0d events in 400 cycles on a shared bank, expected about 100",
+                           4 * s + l, per_port[l]));
+        end
+        note($sformatf("one bank of slice %0d, four ports: %0d events in %0d cycles", s, taken, cyc - start));
+        if (taken > cyc - start + 28 + 8)
+          fail($sformatf("%0d transfers in %0d cycles on one bank exceed the grants and credits", taken, cyc - start));
+        if (taken < (cyc - start) * 9 / 10)
+          fail($sformatf("one bank granted only %0d events in %0d cycles", taken, cyc - start));
+        for (int l = 0; l < 4; l++)
+          mode[4 * s + l] = 0;
+        wait_cycles(60);
       end
-      wait_cycles(50);
-      for (int l = 0; l < 4; l++)
-        per_port[l] = transfers[4 * s + l];
-      start = cyc;
-      wait_cycles(400);
-      taken = 0;
-      for (int l = 0; l < 4; l++) begin
-        per_port[l] = transfers[4 * s + l] - per_port[l];
-        taken += per_port[l];
-        if (per_port[l] < 80)
-          fail($sformatf("port %0d took %0d events in 400 cycles on a shared bank, expected about 100",
-                         4 * s + l, per_port[l]));
-      end
-      note($sformatf("one bank of slice %0d, four ports: %0d events in %0d cycles", s, taken, cyc - start));
-      if (taken > cyc - start + 28 + 8)
-        fail($sformatf("%0d transfers in %0d cycles on one bank exceed the grants and credits", taken, cyc - start));
-      if (taken < (cyc - start) * 9 / 10)
-        fail($sformatf("one bank granted only %0d events in %0d cycles", taken, cyc - start));
+      drain();
+
+      grant_order();
       drain();
       for (int k = 0; k < SLICES; k++)
         check_counters(k);
       check_stage_count();
+    endtask
+
+    // GRANT ORDER
+    // Some ports of each slice write to one bank in the same cycle. The records
+    // of a slice come in grant order, which must run round robin from the port
+    // after the one granted last on that bank.
+    task grant_order();
+      int last_port[SLICES][BANKS];
+      bit [3:0] ports[SLICES];
+      int expected[$];
+      int start;
+      int m;
+      longint t;
+      for (int s = 0; s < SLICES; s++) begin
+        m = 8'h58 + s;
+        for (int b = 0; b < BANKS; b++) begin
+          mark(s, m, page_on_bank(m, b, 0));
+          last_port[s][b] = -1;
+        end
+      end
+      flush_bitmap();
+      for (int s = 0; s < SLICES; s++)
+        set_entry(s, 2, make_addr(8'h58 + s, 0, 0), make_addr(8'h58 + s, 8'hFF, 16'hFFFF), 0, 0,
+                  CTRL_ENABLE | CTRL_WRITES);
+
+      // all four ports first, then two or three of them
+      for (int round = 0; round < 10; round++)
+        for (int b = 0; b < BANKS; b++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            do
+              ports[s] = round == 0 ? 4'hF : 4'($urandom_range(14, 3));
+            while (round != 0 && ($countones(ports[s]) < 2 || ports[s] == 4'hF));
+            order_log[s].delete();
+          end
+          order_log_on = 1'b1;
+          for (int p = 0; p < PORTS; p++)
+            if (ports[p / 4][p % 4]) begin
+              m = 8'h58 + p / 4;
+              add(p, make_addr(m, page_on_bank(m, b, 0), $urandom), 8'($urandom_range(255, 1)),
+                  {$urandom, $urandom});
+            end
+          fire(t);
+          wait_cycles(40);
+          order_log_on = 1'b0;
+
+          // with the last grant unknown, the order may start at any requesting port
+          for (int s = 0; s < SLICES; s++) begin
+            start = last_port[s][b] >= 0 ? (last_port[s][b] + 1) % 4
+                                         : (order_log[s].size() != 0 ? order_log[s][0] : 0);
+            expected.delete();
+            for (int k = 0; k < 4; k++)
+              if (ports[s][(start + k) % 4])
+                expected.push_back((start + k) % 4);
+            if (order_log[s] != expected)
+              fail($sformatf("slice %0d bank %0d: records in port order %p, round robin after port %0d gives %p", s,
+                             b, order_log[s], last_port[s][b], expected));
+            if (order_log[s].size() != 0)
+              last_port[s][b] = order_log[s][order_log[s].size() - 1];
+          end
+        end
     endtask
 
     // TRACE BACK-PRESSURE
