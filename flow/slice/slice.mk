@@ -14,6 +14,17 @@ SLICE_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SLICE_SDC := constraints/wpf_slice_func.sdc
 SLICE_OPEN := flow/common/open.tcl flow/slice/plan.tcl $(SLICE_SDC)
 
+# STREAM
+# The kit ships no layout for fakeram and fakeregfile, so the GDS keeps them as
+# empty cells, and sign-off reads them by their LEF.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TEMPLATE := $(SLICE_PLATFORM)/KLayout/asap7.lyt
+SLICE_STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
+SLICE_GDS_FILES := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(SLICE_PLATFORM)/lef/fakeram7_256x32.lef $(SLICE_PLATFORM)/lef/fakeregfile_64x64.lef
+
 # STAMPS
 # A stage is rebuilt when the content of its inputs changes. Stamps hold the
 # hashes, because a fresh checkout gives every source a new date.
@@ -26,6 +37,17 @@ SLICE_PINS_STAMP := $(call slice_stamp,pins,flow/slice/pins.tcl flow/slice/pin_o
 SLICE_PDN_STAMP := $(call slice_stamp,pdn,flow/slice/pdn.tcl $(SLICE_OPEN))
 SLICE_PLACE_STAMP := $(call slice_stamp,place,flow/slice/place.tcl $(SLICE_OPEN))
 SLICE_PICTURE_STAMP := $(call slice_stamp,picture,flow/slice/picture.tcl)
+
+SLICE_CORNERS := flow/common/corners.tcl flow/slice/plan.tcl $(SLICE_SDC)
+SLICE_SHIFT_SDC := constraints/wpf_slice_shift.sdc
+SLICE_SCAN_STAMP := $(call slice_stamp,scan,flow/slice/scan.tcl $(SLICE_OPEN))
+SLICE_CTS_STAMP := $(call slice_stamp,cts,flow/slice/cts.tcl $(SLICE_CORNERS))
+SLICE_ROUTE_STAMP := $(call slice_stamp,route,flow/slice/route.tcl $(SLICE_CORNERS))
+SLICE_FINAL_STAMP := $(call slice_stamp,final,flow/slice/final.tcl flow/common/open.tcl)
+SLICE_GDS_STAMP := $(call slice_stamp,gds,$(KLAYOUT_TEMPLATE) $(SLICE_STREAM_SCRIPT),$(SLICE_GDS_FILES) $(SLICE_LEFS))
+SLICE_EXTRACT_STAMP := $(call slice_stamp,extract,flow/slice/extract.tcl flow/common/open.tcl)
+SLICE_VIEWS_STAMP := $(call slice_stamp,views,flow/slice/views.tcl $(SLICE_SDC))
+SLICE_SIGNOFF_STAMP := $(call slice_stamp,signoff,signoff/wpf_slice.toml signoff/wpf_slice.limits.toml $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_RTL))
 
 # Run one own stage with its log, and show the end of the log when it fails.
 define slice_stage
@@ -79,3 +101,61 @@ slice-place: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.png
 
 slice-check: $(SLICE_BUILD)/place.odb
 	scripts/check_floorplan.sh $(SLICE_BUILD)/place.odb
+
+# SCAN AND CLOCK TREE
+$(SLICE_BUILD)/scan.odb: $(SLICE_BUILD)/place.odb $(SLICE_SCAN_STAMP)
+	$(call slice_stage,scan)
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/scan.odb $(SLICE_CTS_STAMP)
+	$(call slice_stage,cts)
+
+# ROUTING
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROUTE_STAMP)
+	$(call slice_stage,route)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_FINAL_STAMP)
+	$(call slice_stage,final)
+
+# The .lyt names its LEFs relative to the DEF's folder. Streamed with paths
+# from anywhere else, the GDS would lose its vias with only a warning.
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_GDS_STAMP)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
+	  --output $(SLICE_BUILD)/klayout.lyt --lef-files $(SLICE_LEFS) \
+	  --reference-dir $(SLICE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=wpf_slice \
+	  -rd in_def=$(SLICE_BUILD)/final.def -rd in_files="$(SLICE_GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(SLICE_STREAM_SCRIPT) > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	mv $@.partial $@
+
+$(SLICE_BUILD)/route.png: export QT_QPA_PLATFORM = offscreen
+$(SLICE_BUILD)/route.png: $(SLICE_BUILD)/final.odb $(SLICE_PICTURE_STAMP)
+	@mkdir -p $(SLICE_BUILD)/logs
+	PICTURE_ODB=$(SLICE_BUILD)/final.odb PICTURE_PNG=$@ \
+	  $(SLICE_OPENROAD) flow/slice/picture.tcl > $(SLICE_BUILD)/logs/route_picture.log 2>&1
+
+# VIEWS
+# Each Liberty view is written in a session of its own, with one corner.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+$(SLICE_VIEWS)/wpf_slice.spef: $(SLICE_BUILD)/final.odb $(SLICE_EXTRACT_STAMP)
+	$(call slice_stage,extract)
+
+$(SLICE_VIEWS)/wpf_slice_%.lib: $(SLICE_VIEWS)/wpf_slice.spef $(SLICE_VIEWS_STAMP)
+	@echo "wpf_slice: views $*"
+	@VIEW_CORNER=$* $(SLICE_OPENROAD) flow/slice/views.tcl > $(SLICE_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/logs/views_$*.log; exit 1; }
+
+# SIGN-OFF
+build/signoff/wpf_slice/report.json: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v $(SLICE_SIGNOFF_STAMP)
+	-signoff run signoff/wpf_slice.toml --out build/signoff/wpf_slice -j $(SLICE_THREADS) \
+	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
+	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
+
+.PHONY: slice-scan slice-cts slice-route slice-final slice-views slice-signoff
+slice-scan: $(SLICE_BUILD)/scan.odb
+slice-cts: $(SLICE_BUILD)/cts.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/route.png
+slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/wpf_slice_$(corner).lib)
+slice-signoff: build/signoff/wpf_slice/report.json

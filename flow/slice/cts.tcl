@@ -1,0 +1,144 @@
+source flow/common/corners.tcl
+source flow/slice/plan.tcl
+set sdc constraints/wpf_slice_func.sdc
+open_stage build/wpf_slice/scan.odb $sdc
+
+set block [ord::get_db_block]
+set reports build/wpf_slice/reports
+file mkdir $reports
+
+# MACRO CLOCKS
+# The tree builder gives the macros a tree of their own, clocked well apart
+# from the registers. Their clock pins are taken off clk for the build and
+# hung on the register tree afterwards.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  lappend macro_clocks $iterm
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+puts "macro clock pins taken off: [llength $macro_clocks]"
+
+# CLOCK TREE
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Leaf buffers of the register tree: driving flops, and reached from clk
+# without a clock gate.
+proc ungated {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [expr {[llength [$net getBTerms]] > 0}] }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set parents {}
+foreach net [$block getNets] {
+  set flops 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr flops }
+  }
+  if {$flops == 0 || $driver eq ""} continue
+  if {![ungated $net]} continue
+  set leaf [$driver getInst]
+  set above [[$leaf findITerm A] getNet]
+  foreach iterm [$above getITerms] {
+    if {[$iterm isOutputSignal]} { set above_driver [$iterm getInst] }
+  }
+  set parent [[$above_driver findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set parents [$parent getName] [list $parent [$leaf getMaster] {*}[centre [[$iterm getInst] getBBox]]]
+    }
+  }
+}
+puts "register tree nets two levels above the leaves: [dict size $parents]"
+
+# Each macro gets a buffer of the leaf kind beside its clock pins, driven from
+# the nearest net two levels above the register leaves. Hung one level above,
+# the long wire to the macro row clocked the macros 40 to 60 ps after the
+# registers, and their 50 ps of hold took over 8,000 buffers. From two levels
+# above they are clocked a little ahead of the registers instead.
+set macros [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]]
+set index 0
+foreach macro $macros {
+  set pins [lmap iterm $macro_clocks {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
+  lassign [centre [[lindex $pins 0] getBBox]] x y
+  set best ""
+  set distance 1e30
+  dict for {name parent} $parents {
+    lassign $parent net master parent_x parent_y
+    set length [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set best $parent
+    }
+  }
+  lassign $best net master
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_[incr index]]
+  set output [odb::dbNet_create $block [$buffer getName]_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins { $iterm connect $output }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$macro getName] on [$net getName] by [$buffer getName], [format %.1f [expr {$distance / 1000.0}]] um"
+}
+
+detailed_placement
+
+# PROPAGATED CLOCKS
+# Port delays now count from the mean arrival at the registers, so the SDC is
+# read again over the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_stage cts_before_repair
+
+foreach iterm $macro_clocks {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins $name]
+  puts "clock arrival at $name: [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]"
+}
+puts "mean register arrival: slow [format %.1f [mean_clock_arrival clk slow]] fast [format %.1f [mean_clock_arrival clk fast]]"
+
+# REPAIR
+repair_design
+
+# Hold is repaired with 10 ps to spare, for the difference between the slice
+# alone and the slice in the flat top.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_stage cts
+
+save_stage build/wpf_slice/cts.odb
