@@ -22,10 +22,10 @@ through its abstract, and the floorplan script reads it from there.
      - size
      - set by
    * - slice outline
-     - 139.104 x 139.104
+     - 144.72 x 144.72
      - slice floorplan
    * - die
-     - 370.368 x 346.056
+     - 381.618 x 357.48
      - slices, spine, bands and margin
    * - core margin
      - 1.08 on every side
@@ -34,13 +34,13 @@ through its abstract, and the floorplan script reads it from there.
      - 50.76 of rows (core edge to y = 51.84)
      - 1,370 wires turning into the spine from each half
    * - spine
-     - 90.0 wide
+     - 90.018 wide
      - about 2,980 wires at its foot
    * - north band
-     - 10.8 above the north slices
+     - 11.04 above the north slices
      - cell area of the north logic
    * - gap between the slices of a pair
-     - 4.128
+     - 4.08
      - no top logic, at most 12
 
 Track counts
@@ -96,7 +96,7 @@ about 400 um2 of cells, and the north edge pins sit at the spine, so the band
 is sized by area alone. 10.8 um of rows over the full width give about
 3,200 um2 once the halos are taken off, about 13% full.
 
-Pair gap. The slices of a pair are 4.128 um apart. Nothing of the top is
+Pair gap. The slices of a pair are 4.08 um apart. Nothing of the top is
 placed there, since the rows would be too short for taps, and no top wire
 needs to cross it.
 
@@ -121,15 +121,15 @@ spine (MY), which keeps the pin order from south to north.
      - R0
    * - ``u_slice1``
      - north-west
-     - 1.08, 195.072
+     - 1.08, 200.64
      - R0
    * - ``u_slice2``
      - north-east
-     - 230.184, 195.072
+     - 235.818, 200.64
      - MY
    * - ``u_slice3``
      - south-east
-     - 230.184, 51.84
+     - 235.818, 51.84
      - MY
 
 Rows are cut 1.08 um short of a slice in x and 2.16 um in y. The vertical halo
@@ -140,7 +140,7 @@ Pins
 
 - South edge. The 2,977 pins run from west to east in the order that
   *Physalis-WPF interface*, section "South-edge pin order", states. They are
-  spread evenly over the edge less 2 um at each corner (0.123 um a pin) and
+  spread evenly over the edge less 2 um at each corner (0.127 um a pin) and
   alternate between M5 and M7, each on the track of its layer nearest to its
   slot. ``scripts/check_pin_order.py`` checks a placed database against the
   order derived from that section.

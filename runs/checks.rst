@@ -1,0 +1,189 @@
+Own checks
+==========
+
+These are the project's checks of what ``signoff`` does not measure. Each runs
+from ``make`` (``scripts/checks.mk``) and ``make own-checks`` runs them all and
+ends with the count. A check whose input is missing, unreadable or not fully
+parsed fails, as does one whose tool crashes or times out. Scratch files go to
+``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - holds
+   * - ``xcheck``
+     - ``scripts/xcheck/run.py``, ``tb/wpf_xcheck_tb.sv``
+     - no X or Z on ``tap_ready``, ``trace_valid``, ``trig_out``, ``reg_ack``
+       or ``scan_out`` from 8 edges into reset to 400 cycles after release
+   * - ``check-slvt``
+     - ``scripts/check_slvt.py``
+     - SLVT at most 32% of cells in the slice, the top and the chip
+   * - ``check-channels``
+     - ``scripts/check_channels.tcl``
+     - pair gaps at most 12 um, no overlap, slices 0 and 1 R0, 2 and 3 MY
+   * - ``check-ir-sum``
+     - ``scripts/check_ir_sum.py``
+     - slice and top drop added at most 2.5% on VDD and on VSS
+   * - ``check-clock-levels``
+     - ``scripts/check_clock_levels.tcl``
+     - mean clock arrival of each slice within 41.7 ps (5% of 833 ps) of
+       the top's, flat, at the slow and fast corners
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - flat setup and hold in func and shift at slow and fast, port slack of
+       every slice instance by port group
+   * - ``scan-shift``
+     - ``scripts/scan_shift/run.py``
+     - 256 bits shifted through every chain with the length and inversions
+       that the netlist gives
+   * - ``pin-order``
+     - ``scripts/check_pin_order.py``
+     - south-edge pins in the order of the interface document
+
+Results on the current design
+-----------------------------
+
+``make own-checks`` on the databases present (slice scan-stitched, top
+placed, no routed level and no full sign-off run yet) gave 3 passed and 5
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``xcheck``
+     - pass, 456 core and 35 ``reg_clk`` samples, all known
+   * - ``check-channels``
+     - pass on ``build/wpf_top/place.odb``, both gaps 4.080 um
+   * - ``pin-order``
+     - pass, 2,977 pins in the stated order
+   * - ``check-slvt``
+     - fails, ``build/wpf_slice/final.odb`` is not built. On the placed slice
+       and the placed top it gives 4.93% (slice), 8.83% (top) and 5.33% (chip)
+   * - ``check-ir-sum``
+     - fails, no full sign-off report of either level
+   * - ``flat-timing``, ``check-clock-levels``
+     - fail, no ``layout/final.v`` or parasitics under ``build/signoff/``
+   * - ``scan-shift``
+     - fails by default, no routed slice. On ``build/wpf_slice/scan.odb``
+       both slice chains pass (6,140 flops each, even inversions, 257
+       compares, no mismatch) in 12 minutes. The top fails, since chains 8
+       to 10 are not stitched yet
+
+Flat timing and the clock level check were run only on a scratch copy that
+leaves out the SPEF reads, on the synthesized top and the early slice netlist.
+That showed the session links, reads both SDCs and reports, but its figures
+(no tree, no parasitics) mean nothing. Neither has run on routed levels.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input. Inputs under ``tests/cases/`` are
+committed, the others are made by the command shown.
+
+xcheck, with ``rst_n`` left at X (never asserted)::
+
+   $ python3 scripts/xcheck/run.py +undriven=rst_n
+   XCHECK UNKNOWN 6672 ps tap_ready = xxxxxxxxxxxxxxxx
+   XCHECK UNKNOWN 6672 ps trig_out = x
+   XCHECK ERROR tap_ready is xxxxxxxxxxxxxxxx after 400 cycles, the bank clear has not finished
+   XCHECK RESULT FAIL unknowns=913 core_samples=456 reg_samples=35
+   FAIL: 913 unknown control output samples, 0 unparsed lines
+
+with a source that does not compile, and with a run that is cut off::
+
+   $ python3 scripts/xcheck/run.py --extra tests/cases/xcheck_syntax_error.sv
+   tests/cases/xcheck_syntax_error.sv:4: syntax error
+   FAIL: iverilog failed (exit 2), see /work/main/build/checks/xcheck/compile.log
+   $ python3 scripts/xcheck/run.py --timeout 1
+   FAIL: the simulation did not finish in 1 s
+
+Note that ``+undriven=tap_valid`` fails on the port queue's overflow
+assertions (unparsed output) and ``+undriven=reg_req`` passes: the RTL's
+``if`` statements take an X condition as false, so an unknown input alone does
+not reach the control outputs in RTL simulation.
+
+check-slvt, with every RVT cell of the slice renamed to SLVT, and with a
+truncated netlist::
+
+   $ sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/wpf_slice/synth.v > build/checks/slvt_all_sl.v
+   $ python3 scripts/check_slvt.py --slice build/checks/slvt_all_sl.v --top build/wpf_top/synth.v
+   wpf_slice                 24574 / 37536     65.47 %   ...   OVER
+   chip (top + 4 slices)    100143 / 168042    59.59 %   ...   OVER
+   FAIL: SLVT above 32% of cells
+   $ head -c 200000 build/wpf_slice/synth.v > build/checks/slvt_truncated.v
+   $ python3 scripts/check_slvt.py --slice build/checks/slvt_truncated.v --top build/wpf_top/synth.v
+   FAIL: build/checks/slvt_truncated.v holds no module
+
+check-channels, with the north-west slice moved 12 um up and slice 2
+unmirrored (``tests/cases/channels/spread_pair.tcl`` writes the database)::
+
+   $ openroad -no_init -exit tests/cases/channels/spread_pair.tcl
+   $ CHECK_DB=build/checks/channels_spread_pair.odb openroad -no_init -no_splash -exit scripts/check_channels.tcl
+   u_slice2  R0  (want MY) at   380.538   200.640 to   525.258   345.360 um  WRONG
+   west pair u_slice0/u_slice1: gap 16.080 um (limit 0 to 12.0)  OVER
+   FAIL: east pair u_slice3 and u_slice2 do not stand one above the other
+   FAIL: 3 slice placement misses in build/checks/channels_spread_pair.odb
+
+check-ir-sum, on the reports in ``tests/cases/ir/``::
+
+   $ python3 scripts/check_ir_sum.py --slice tests/cases/ir/slice_ok.json --top tests/cases/ir/top_over.json
+   VDD          0.3100     2.3100   2.6200     2.50 OVER
+   FAIL: the drops of the two levels add up to more than 2.5% on a rail
+   $ python3 scripts/check_ir_sum.py --slice tests/cases/ir/slice_ok.json --top tests/cases/ir/top_garbled.json
+   FAIL: tests/cases/ir/top_garbled.json: cannot read the drop in the item drop/VDD: 'no value in this line'
+   $ python3 scripts/check_ir_sum.py --slice build/signoff/wpf_slice.early/report.json --top tests/cases/ir/top_ok.json
+   FAIL: build/signoff/wpf_slice.early/report.json has no ir check (was the run limited with --only or --early?)
+
+The cases ``top_one_rail.json`` (no VSS) and ``top_truncated.json`` (cut
+JSON) fail the same way.
+
+flat-timing and check-clock-levels, without routed levels::
+
+   $ make flat-timing
+   FAIL: missing build/signoff/wpf_slice/layout/final.v, build/signoff/wpf_top/layout/final.v,
+   build/signoff/wpf_slice/parasitics/SS.spef, build/signoff/wpf_top/parasitics/SS.spef
+   (both levels must be routed and signed off first)
+
+On the scratch session without SPEF (unbuilt tree), the clock level check
+failed on its bound::
+
+   level     registers    min_ps   mean_ps    max_ps    to top ps
+   top            6650   11516.7   11587.0   13697.5          0.0
+   u_slice0      12292   11516.7   13362.3   14131.9       1775.3
+   FAIL: mean insertion delay of u_slice0, u_slice1, u_slice2, u_slice3 more than 41.7 ps from the top's (slow corner)
+
+scan-shift, with the SE pin of one slice flop left open
+(``tests/cases/scan_shift/open_scan_enable.tcl`` writes the database)::
+
+   $ python3 scripts/scan_shift/run.py --slice build/checks/scan_open_se.odb --work build/checks/scan_shift_bad
+   wpf_slice chain 1: 6140 flops, 6140 inversions in the netlist
+   SCAN MISMATCH chain 1 cycle 6139 got x expected 0
+   SCAN CHAIN 1 length 6140 inversions 0 compared 257 mismatches 137
+   FAIL: scan shift through wpf_slice
+
+and on the top, whose own chains are still tied low::
+
+   $ python3 scripts/scan_shift/run.py --slice build/wpf_slice/scan.odb --top build/wpf_top/place.odb
+   FAIL: chain 8 is driven by TIELOx1_ASAP7_75t_L _3_.L after 0 flops, not by a scan flop, buffer, inverter or slice
+
+Notes
+-----
+
+- The SLVT share is judged with and without tap, fill and decap cells, and
+  the higher share counts. Macros and the slice instances are no cells of the
+  top, and the chip figure counts four slice copies.
+- The clock level bound is the larger of 5% of the period and 30 ps, the
+  window that signoff allows registers on port paths at ASAP7, because each
+  level's port budgets count from the mean arrival at its own registers.
+- Flat timing reads the macros' typical views with the 10% derate of the
+  slice SDC, and a copy of the sequential Liberty without the clock gate's
+  arc condition, so that gates held open in shift still pass the clock.
+- The scan simulation takes the cells from the kit's Liberty through Yosys,
+  whose flops update with nonblocking assignments, so a clock that arrives a
+  few delta cycles late behind a gate cannot race the data. The clock gates
+  are the kit's Verilog. The slice alone takes about 12 minutes in Icarus,
+  and the top with four slices is expected to take several times that.
