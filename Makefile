@@ -6,6 +6,7 @@ BUILD := build
 
 -include flow/slice/slice.mk
 -include flow/top/top.mk
+-include scripts/checks.mk
 
 .PHONY: bench bench-slice bench-top mutants early ci model signoff
 
