@@ -47,6 +47,17 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Each macro is hung on a net three levels above the register leaves. From
+# two levels above, the macros were clocked 18 to 37 ps after the registers'
+# mean, and the 50 ps hold of their inputs took about 1,900 buffers.
+set macro_levels 3
 set parents {}
 foreach net [$block getNets] {
   set flops 0
@@ -57,25 +68,20 @@ foreach net [$block getNets] {
   }
   if {$flops == 0 || $driver eq ""} continue
   if {![ungated $net]} continue
-  set leaf [$driver getInst]
-  set above [[$leaf findITerm A] getNet]
-  foreach iterm [$above getITerms] {
-    if {[$iterm isOutputSignal]} { set above_driver [$iterm getInst] }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  for {set level 1} {$level < $macro_levels} {incr level} {
+    set upper [driver_of $parent]
+    if {$upper eq ""} break
+    set parent [[$upper findITerm A] getNet]
   }
-  set parent [[$above_driver findITerm A] getNet]
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set parents [$parent getName] [list $parent [$leaf getMaster] {*}[centre [[$iterm getInst] getBBox]]]
-    }
-  }
+  set upper [driver_of $parent]
+  if {$upper eq ""} continue
+  dict set parents [$parent getName] [list $parent [[$driver getInst] getMaster] {*}[centre [$upper getBBox]]]
 }
-puts "register tree nets two levels above the leaves: [dict size $parents]"
+puts "register tree nets $macro_levels levels above the leaves: [dict size $parents]"
 
 # Each macro gets a buffer of the leaf kind beside its clock pins, driven from
-# the nearest net two levels above the register leaves. Hung one level above,
-# the long wire to the macro row clocked the macros 40 to 60 ps after the
-# registers, and their 50 ps of hold took over 8,000 buffers. From two levels
-# above they are clocked a little ahead of the registers instead.
+# the nearest of those nets.
 set macros [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]]
 set index 0
 foreach macro $macros {

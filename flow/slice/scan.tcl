@@ -39,33 +39,54 @@ foreach inst [$block getInsts] {
 puts "scan flops: [llength $flops]"
 
 # CHAIN ORDER
-# The flops are split by height into two chains of equal length, south and
-# north. Each half is cut into an even number of bands, taken as a snake that
-# starts and ends on the east side, where the scan ports are.
-set bands 32
-set ranked {}
-foreach flop $flops {
-  set box [$flop getBBox]
-  lappend ranked [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set ranked [lsort -integer -index 2 $ranked]
-set half [expr {[llength $ranked] / 2}]
-set halves [list [lreverse [lrange $ranked 0 [expr {$half - 1}]]] [lrange $ranked $half end]]
-set halves [list [lindex $halves 0] [lreverse [lindex $halves 1]]]
-
-set chains {}
-foreach members $halves {
-  set size [llength $members]
+# The flops are kept together by clock gate. The tree balances the branch of
+# each gate on its own, so a shift path from one branch to another meets up
+# to 100 ps of skew, and ordered by location alone nearly every link needed
+# hold buffers. Groups are taken as a snake by their centres, the flops of a
+# group as a snake by location, and the sequence is cut in half for the two
+# chains.
+proc snake {items bands} {
+  set ranked [lsort -integer -index 2 $items]
+  set size [llength $ranked]
   set order {}
   for {set band 0} {$band < $bands} {incr band} {
     set first [expr {$band * $size / $bands}]
     set last [expr {($band + 1) * $size / $bands - 1}]
-    set row [lsort -integer -index 1 [lrange $members $first $last]]
-    if {$band % 2 == 0} { set row [lreverse $row] }
+    set row [lsort -integer -index 1 [lrange $ranked $first $last]]
+    if {$band % 2 == 1} { set row [lreverse $row] }
     foreach item $row { lappend order [lindex $item 0] }
   }
-  lappend chains $order
+  return $order
 }
+
+set groups {}
+foreach flop $flops {
+  set box [$flop getBBox]
+  set clock [[[$flop findITerm CLK] getNet] getName]
+  dict lappend groups $clock [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set centres {}
+dict for {clock members} $groups {
+  set xs 0
+  set ys 0
+  foreach item $members {
+    incr xs [lindex $item 1]
+    incr ys [lindex $item 2]
+  }
+  set count [llength $members]
+  lappend centres [list $clock [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+puts "clock groups: [llength $centres]"
+
+set sequence {}
+foreach clock [snake $centres 8] {
+  set members [dict get $groups $clock]
+  set bands [expr {max(1, int(sqrt([llength $members] / 16.0)))}]
+  lappend sequence {*}[snake $members $bands]
+}
+set half [expr {[llength $sequence] / 2}]
+set chains [list [lrange $sequence 0 [expr {$half - 1}]] [lrange $sequence $half end]]
 
 # SYNCHRONIZERS
 # A chain must not end on the first stage of a synchronizer. The slice has
