@@ -24,7 +24,7 @@ puts "macro clock pins taken off: [llength $macro_clocks]"
 
 # CLOCK TREE
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -root_buf BUFx12_ASAP7_75t_L -distance_between_buffers 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Leaf buffers of the register tree: driving flops, and reached from clk

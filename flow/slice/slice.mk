@@ -42,6 +42,7 @@ SLICE_CORNERS := flow/common/corners.tcl flow/slice/plan.tcl $(SLICE_SDC)
 SLICE_SHIFT_SDC := constraints/wpf_slice_shift.sdc
 SLICE_SCAN_STAMP := $(call slice_stamp,scan,flow/slice/scan.tcl $(SLICE_OPEN))
 SLICE_CTS_STAMP := $(call slice_stamp,cts,flow/slice/cts.tcl $(SLICE_CORNERS))
+SLICE_GROUTE_STAMP := $(call slice_stamp,groute,flow/slice/groute.tcl $(SLICE_CORNERS))
 SLICE_ROUTE_STAMP := $(call slice_stamp,route,flow/slice/route.tcl $(SLICE_CORNERS))
 SLICE_FINAL_STAMP := $(call slice_stamp,final,flow/slice/final.tcl flow/common/open.tcl)
 SLICE_GDS_STAMP := $(call slice_stamp,gds,$(KLAYOUT_TEMPLATE) $(SLICE_STREAM_SCRIPT),$(SLICE_GDS_FILES) $(SLICE_LEFS))
@@ -110,7 +111,10 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/scan.odb $(SLICE_CTS_STAMP)
 	$(call slice_stage,cts)
 
 # ROUTING
-$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROUTE_STAMP)
+$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_GROUTE_STAMP)
+	$(call slice_stage,groute)
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROUTE_STAMP)
 	$(call slice_stage,route)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_FINAL_STAMP)
@@ -152,9 +156,10 @@ build/signoff/wpf_slice/report.json: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/syn
 	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
 
-.PHONY: slice-scan slice-cts slice-route slice-final slice-views slice-signoff
+.PHONY: slice-scan slice-cts slice-groute slice-route slice-final slice-views slice-signoff
 slice-scan: $(SLICE_BUILD)/scan.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
+slice-groute: $(SLICE_BUILD)/groute.odb
 slice-route: $(SLICE_BUILD)/route.odb
 slice-final: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/route.png
 slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/wpf_slice_$(corner).lib)

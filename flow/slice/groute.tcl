@@ -1,0 +1,37 @@
+source flow/common/corners.tcl
+source flow/slice/plan.tcl
+set sdc constraints/wpf_slice_func.sdc
+set ::clock_tree_built 1
+open_stage build/wpf_slice/cts.odb $sdc
+
+set reports build/wpf_slice/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Layers as set at the floorplan: signals on M2 to M6, the clock on M4 to M6.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+
+# REPAIR ON GLOBAL ROUTES
+# The repairs read the parasitics of the first global route, and the design
+# is then routed globally once more from scratch. An incremental route after
+# each repair ran for over an hour here without ending, while a full one
+# takes about 25 minutes. Repeaters on the long log wires can land over the
+# bank row, farther from a free site than legalization looks by default.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement -max_displacement {60 60}
+check_placement
+
+global_route -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_stage groute
+save_stage build/wpf_slice/groute.odb
