@@ -250,15 +250,21 @@ class Level:
                                  + (f" (from scan_out[{chain}] through {' '.join(path[-3:])})" if path else ""))
             master, name, pin, index, connections = drivers[0]
             path.append(name)
+
+            def source(pin):
+                if not connections.get(pin):
+                    raise CheckError(f"chain {chain}: {master} {name} has no net on {pin} after {flops} flops")
+                return self.find(connections[pin][0])
+
             if SCAN_FLOP.match(master):
                 flops += 1
                 inversions += 1
-                net = self.find(connections["SI"][0])
+                net = source("SI")
             elif BUFFER.match(master):
-                net = self.find(connections["A"][0])
+                net = source("A")
             elif INVERTER.match(master):
                 inversions += 1
-                net = self.find(connections["A"][0])
+                net = source("A")
             elif master == SLICE and pin == "scan_out":
                 if slices is None:
                     raise CheckError(f"chain {chain} runs through {name}, but no slice netlist was given")
@@ -276,6 +282,34 @@ SLICE_OUTPUTS = {"tap_credit", "log_push", "log_valid", "log_data", "hit_valid",
                  "cfg_ack", "cfg_rdata", "clear_done", "scan_out"}
 
 
+# SLICE STUB
+# Without a slice netlist, the top's own chains are shifted with each slice
+# replaced by a module whose outputs are low. Shifting does not read the
+# functional inputs of a scan flop, so the stub changes nothing on those
+# chains, and a chain that still reaches a slice fails in the trace.
+
+def slice_stub(top, path):
+    widths = collections.OrderedDict()
+    for master, _, connections in top.instances:
+        if master == SLICE:
+            for pin, nets in connections.items():
+                widths[pin] = max(widths.get(pin, 1), len(nets))
+    lines = [f"module {SLICE} ("]
+    declarations = []
+    for pin, width in widths.items():
+        direction = "output" if pin.startswith("scan_out") or pin in SLICE_OUTPUTS else "input"
+        span = f"[{width - 1}:0] " if width > 1 else ""
+        declarations.append(f"  {direction} wire {span}{pin}")
+    lines.append(",\n".join(declarations))
+    lines.append(");")
+    for pin in widths:
+        if pin.startswith("scan_out") or pin in SLICE_OUTPUTS:
+            lines.append(f"  assign {pin} = '0;")
+    lines.append("endmodule")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # BENCH
 
 def bench(top, ports, chains, path):
@@ -283,7 +317,7 @@ def bench(top, ports, chains, path):
     outputs = [(name, width) for name, (direction, width) in ports.items() if direction == "output"]
     held = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "reg_rst_n": 1}
     count = len(chains)
-    longest = max(length for length, _ in chains)
+    longest = max(length for _, length, _ in chains)
     cycles = longest + PATTERN_BITS
     width = lambda span: f"[{span[0]}:{span[1]}] " if span else ""
 
@@ -298,8 +332,9 @@ def bench(top, ports, chains, path):
     lines += ["  );", ""]
     lines.append(f"  localparam int CHAINS = {count};")
     lines.append(f"  localparam int CYCLES = {cycles};")
-    lines.append("  int length [CHAINS] = '{" + ", ".join(str(length) for length, _ in chains) + "};")
-    lines.append("  bit flip [CHAINS] = '{" + ", ".join(str(flipped % 2) for _, flipped in chains) + "};")
+    lines.append("  int port [CHAINS] = '{" + ", ".join(str(index) for index, _, _ in chains) + "};")
+    lines.append("  int length [CHAINS] = '{" + ", ".join(str(length) for _, length, _ in chains) + "};")
+    lines.append("  bit flip [CHAINS] = '{" + ", ".join(str(flipped % 2) for _, _, flipped in chains) + "};")
     lines += [
         "  bit history [CHAINS][CYCLES];",
         "  int mismatches [CHAINS];",
@@ -314,7 +349,7 @@ def bench(top, ports, chains, path):
         "    for (cycle = 0; cycle < CYCLES; cycle++) begin",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
         "        history[chain][cycle] = $urandom_range(1);",
-        "        scan_in[chain] = history[chain][cycle];",
+        "        scan_in[port[chain]] = history[chain][cycle];",
         "      end",
         f"      #{PERIOD_NS / 2};",
     ]
@@ -326,17 +361,17 @@ def bench(top, ports, chains, path):
         "        if (cycle >= length[chain] - 1) begin",
         "          expected = history[chain][cycle - length[chain] + 1] ^ flip[chain];",
         "          compared[chain]++;",
-        "          if (scan_out[chain] !== expected) begin",
+        "          if (scan_out[port[chain]] !== expected) begin",
         "            mismatches[chain]++;",
         "            if (mismatches[chain] <= 3)",
-        "              $display(\"SCAN MISMATCH chain %0d cycle %0d got %b expected %b\", chain, cycle, scan_out[chain], expected);",
+        "              $display(\"SCAN MISMATCH chain %0d cycle %0d got %b expected %b\", port[chain], cycle, scan_out[port[chain]], expected);",
         "          end",
         "        end",
         "      end",
         "    end",
         "    for (int chain = 0; chain < CHAINS; chain++)",
         "      $display(\"SCAN CHAIN %0d length %0d inversions %0d compared %0d mismatches %0d\",",
-        "               chain, length[chain], flip[chain], compared[chain], mismatches[chain]);",
+        "               port[chain], length[chain], flip[chain], compared[chain], mismatches[chain]);",
         "    $display(\"SCAN DONE\");",
         "    $finish;",
         "  end",
@@ -373,21 +408,28 @@ def netlist_of(path, work, name, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain of a level")
-    parser.add_argument("--slice", required=True, help="scan-stitched wpf_slice netlist (.v) or database (.odb)")
+    parser.add_argument("--slice", help="scan-stitched wpf_slice netlist (.v) or database (.odb); "
+                        "with --top and without it, the slices are stubs and no chain may reach one")
     parser.add_argument("--top", help="scan-stitched wpf_top netlist or database; the slice alone without it")
+    parser.add_argument("--chains", type=int, nargs="+", help="chains to shift; every chain of the level without it")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "scan_shift"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
     arguments = parser.parse_args()
+    if not arguments.slice and not arguments.top:
+        parser.error("give --slice, --top or both")
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
 
     try:
-        slice_path = netlist_of(arguments.slice, work, "slice", arguments.timeout)
-        slice_modules = read_netlist(slice_path)
-        if SLICE not in slice_modules:
-            raise CheckError(f"{slice_path} has no module {SLICE}")
-        sources = [slice_path]
-        modules = dict(slice_modules)
+        sources = []
+        modules = {}
+        if arguments.slice:
+            slice_path = netlist_of(arguments.slice, work, "slice", arguments.timeout)
+            slice_modules = read_netlist(slice_path)
+            if SLICE not in slice_modules:
+                raise CheckError(f"{slice_path} has no module {SLICE}")
+            sources.append(slice_path)
+            modules.update(slice_modules)
         if arguments.top:
             top_path = netlist_of(arguments.top, work, "top", arguments.timeout)
             top_modules = read_netlist(top_path)
@@ -396,6 +438,10 @@ def main():
             top_modules.pop(SLICE, None)
             sources.append(top_path)
             modules.update(top_modules)
+            if not arguments.slice:
+                stub = os.path.join(work, "slice_stub.v")
+                slice_stub(modules["wpf_top"], stub)
+                sources.append(stub)
         top = "wpf_top" if arguments.top else SLICE
 
         masters = {master for module in modules.values() for master, _, _ in module.instances}
@@ -405,15 +451,24 @@ def main():
         if unknown:
             raise CheckError(f"no model for {', '.join(unknown[:5])}")
 
-        slice_level = Level(slice_modules[SLICE], pins)
-        slice_chains = [slice_level.trace(chain, None) for chain in range(width_of(slice_modules[SLICE], "scan_out"))]
-        chains = slice_chains
+        slice_chains = None
+        if arguments.slice:
+            slice_level = Level(slice_modules[SLICE], pins)
+            slice_chains = [slice_level.trace(chain, None)
+                            for chain in range(width_of(slice_modules[SLICE], "scan_out"))]
+        count = width_of(modules[top], "scan_out")
+        selected = arguments.chains if arguments.chains else list(range(count))
+        outside = [chain for chain in selected if not 0 <= chain < count]
+        if outside:
+            raise CheckError(f"{top} has no chain {outside[0]} (scan_out has {count} bits)")
         if arguments.top:
             top_level = Level(modules["wpf_top"], pins)
-            chains = [top_level.trace(chain, slice_chains) for chain in range(width_of(modules["wpf_top"], "scan_out"))]
-        for chain, (length, flipped) in enumerate(chains):
+            chains = [(chain, *top_level.trace(chain, slice_chains)) for chain in selected]
+        else:
+            chains = [(chain, *slice_chains[chain]) for chain in selected]
+        for chain, length, flipped in chains:
             print(f"{top} chain {chain}: {length} flops, {flipped} inversions in the netlist")
-        if any(length == 0 for length, _ in chains):
+        if any(length == 0 for _, length, _ in chains):
             raise CheckError("a chain holds no flop")
 
         tb = os.path.join(work, "scan_shift_tb.sv")
@@ -461,8 +516,10 @@ def main():
     if results != len(chains):
         print(f"FAIL: {results} of {len(chains)} chains reported a result")
         return 1
+    shifted = f"chains {', '.join(str(chain) for chain, _, _ in chains)} of {top}" if arguments.chains \
+        else f"every chain of {top}"
     print(f"FAIL: scan shift through {top}" if failed else
-          f"PASS: every chain of {top} shifts {PATTERN_BITS} bits through with its netlist length and inversions")
+          f"PASS: {shifted} shift {PATTERN_BITS} bits through with their netlist length and inversions")
     return 1 if failed else 0
 
 
