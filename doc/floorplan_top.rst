@@ -166,14 +166,45 @@ found by instance name.
      - fence, 10.8 um strip along the south edge under the pins of their ports
    * - ``u_trace``
      - fence, the same strip under the trace pins
-   * - ``u_transport0`` to ``u_transport3``, ``u_merge``,
-       ``u_timestamp``
-     - spine rows, placed by the placer between their band and their slice
+   * - ``u_transport0`` to ``u_transport3``
+     - band and spine rows, each register halfway along its run (below)
+   * - ``u_merge``, ``u_timestamp``
+     - spine rows, placed by the placer
    * - ``u_sequencer``, ``u_regblock``, ``u_regport``, ``u_reset``
      - north band and the head of the spine
 
-Buffers from repair join no fence, so the strip is kept low and the rest of
-the band stays open to them.
+Buffers from repair join the fence of their module only when repair has put
+them inside it. The others drive long wires from the slice pins and stay
+where repair put them, so the strip is kept low and the rest of the band
+stays open to them. The fences are removed once placement is done, so that
+the clock tree and later repair can use every row.
+
+Transport registers. Each transport register is moved, after global
+placement, halfway along the run from the band register that drives it to
+the slice pin that it drives. The two wires then share the cycle, where the
+placer had left the registers close to the band and the whole run on the
+slice side. The driver and the pin are found by query through the
+inverters and buffers in between. Where the halfway point falls on a slice
+or its halo, the register goes to the spine edge of that slice or to the top
+of the band, whichever is nearer, at the point that still halves the run.
+The registers of the far slices therefore stand in columns along the spine
+edges and those of the near slices along the top of the band.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the north edge, and the tree is built over
+the top registers alone. The slice clock pins are taken off the net while it
+is built, because the tree builder would otherwise give the slices a macro
+tree of their own. Each slice clock pin is then hung on the register tree
+at the point whose arrival, plus the slice latency, equals the mean arrival
+at the top registers. The slice latency is that of the slice's Liberty view
+at the slow corner, midway between its early and late clock tree paths. A
+BUFx12 placed beside the chosen tree buffer drives the wire to the pin.
+
+The registers behind the tap, trace and trigger pins must lie within the
+sign-off window of the mean arrival at every corner, since the port budgets
+count from that mean. The clock tree stage reports their spread.
 
 Power grid
 ----------
@@ -215,3 +246,25 @@ Bumps are sites on M9 on a 50 um grid for each rail, the VSS grid offset by
 25 um in x and y from the VDD grid. A bump is modelled as the M9 strap points
 of its own net under its 16 um pad, not as one point, because one point
 overstates the drop on the thin M9.
+
+The two grids together form a 25 um grid, centred on the die with every pad
+inside it, on which the rails alternate in x and in y. Under each pad the
+M9 straps of its net (pitch 10.8 um) are fed at five points 4 um apart.
+``flow/top/bumps.tcl`` writes the points from the grid database, and they
+are the power sources of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - first site (x, y)
+     - feed points
+   * - VDD
+     - 56 (8 x 7)
+     - 15.809, 16.24
+     - 385
+   * - VSS
+     - 49 (7 x 7)
+     - 40.809, 41.24
+     - 385

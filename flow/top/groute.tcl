@@ -1,7 +1,17 @@
-source [file join [file dirname [info script]] open.tcl]
+# The same global route serves the placed top, with ideal clocks at the slow
+# corner, and the top after the clock tree, at both corners.
+set from $::env(GROUTE_FROM)
+if {$from eq "place"} {
+  source [file join [file dirname [info script]] open.tcl]
+  set stage place_groute
+} else {
+  set ::clock_tree_built 1
+  source [file join [file dirname [info script]] corners.tcl]
+  set stage groute
+}
 
 set build $::env(TOP_BUILD)
-open_stage $build/place.odb
+open_stage $build/$from.odb
 
 set reports $build/reports
 file mkdir $reports
@@ -15,18 +25,52 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
+# Before its tree the clock is one net of 6,400 pins, which would take most of
+# the router's time and tracks, so the placed top is routed without it.
+set skip_clock [expr {$from eq "place" ? {-skip_large_fanout_nets 1000} : {}}]
+
+# The last overflow sits in a few cells beside the slice pins, where the
+# extra iterations grew to minutes each without removing it. The route stops
+# after ten of them and the overflow is reported for the detailed router.
 pin_access
-global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+global_route -congestion_report_file $reports/${stage}_congestion.rpt -verbose {*}$skip_clock \
+  -congestion_iterations 10 -allow_congestion
 
-# TIMING ON ROUTED WIRES
 estimate_parasitics -global_routing
-report_worst_slack -max > $reports/groute_timing.rpt
-report_tns >> $reports/groute_timing.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -format full >> $reports/groute_timing.rpt
-report_interfaces $reports/groute_interfaces.rpt
+report_stage ${stage}_before_repair
 
-save_stage $build/groute.odb
+# REPAIR
+# Buffers and sizes follow the routed wires, and only the nets that repair
+# and legalization touch are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_design.rpt \
+  -allow_congestion
+
+estimate_parasitics -global_routing
+if {$from eq "place"} {
+  repair_timing -setup -repair_tns 100
+} else {
+  repair_timing -setup -repair_tns 100 -hold_margin 10
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_timing.rpt \
+  -allow_congestion
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage $stage
+if {$from ne "place"} {
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+}
+
+save_stage $build/$stage.odb
 
 # PICTURES
 # The GUI opens in this session, so the congestion map is that of this route.
@@ -34,7 +78,7 @@ set images $::env(TOP_IMAGES)
 file mkdir $images
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 set ::picture_resolution [expr {$die_height / 1400}]
-set ::picture_folder $images
+set ::picture_path $images/$stage
 
 gui::show {
   gui::fit
@@ -46,7 +90,7 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution $::picture_resolution $::picture_folder/top_place.png
+  save_image -resolution $::picture_resolution $::picture_path.png
 
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
@@ -54,5 +98,5 @@ gui::show {
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
-  save_image -resolution $::picture_resolution $::picture_folder/top_congestion.png
+  save_image -resolution $::picture_resolution ${::picture_path}_congestion.png
 } false

@@ -17,14 +17,29 @@ proc fence {name boxes prefixes} {
   join_fence $name
 }
 
-# Repair adds buffers inside the modules, named after them. They join the
-# fence of their module before legalization, or they would have to leave it.
+# Before placement every cell of a fenced module joins its fence. Later,
+# buffers from repair join a fence only when repair has put them inside it,
+# whatever their module, or legalization would have to move them out. Those
+# outside stay free, because they drive long wires from the slice pins and
+# must not be pulled back into the fence of their module.
 proc join_fence {name} {
   set block [ord::get_db_block]
   set group [$block findGroup $name]
+  set boxes [[$group getRegion] getBoundaries]
   set count 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    if {[$inst isPlaced]} {
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr count
+          break
+        }
+      }
       continue
     }
     foreach prefix $::fence_prefixes($name) {
@@ -89,6 +104,129 @@ fence reset [list [list [expr {$spine_middle - 5.0}] [expr {$reset_y - 5.0}] \
 
 # GLOBAL PLACEMENT
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# TRANSPORT REGISTERS
+# Each transport register is moved halfway along the run from the band
+# register that drives it to the slice pin that it drives, so that the two
+# wires share the cycle. Where that point falls on a slice or its halo, it is
+# moved to the nearest row edge along one axis and balanced along the other.
+proc halfway {from to} {
+  global keep_out
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set x [expr {($from_x + $to_x) / 2.0}]
+  set y [expr {($from_y + $to_y) / 2.0}]
+  set box ""
+  foreach candidate $keep_out {
+    lassign $candidate left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set box $candidate
+    }
+  }
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box left bottom right top
+  set low_x [expr {min($from_x, $to_x)}]
+  set high_x [expr {max($from_x, $to_x)}]
+  set low_y [expr {min($from_y, $to_y)}]
+  set high_y [expr {max($from_y, $to_y)}]
+
+  # On the edge that faces the spine, or on the top of the band
+  set edge_x [expr {($left + $right) / 2.0 < $::spine_middle ? $right : $left}]
+  set edge_y [expr {($from_y + $to_y + abs($to_x - $edge_x) - abs($edge_x - $from_x)) / 2.0}]
+  set edge [list $edge_x [expr {min(max($edge_y, $low_y), $high_y)}]]
+  set band_x [expr {($from_x + $to_x + abs($to_y - $bottom) - abs($bottom - $from_y)) / 2.0}]
+  set band [list [expr {min(max($band_x, $low_x), $high_x)}] $bottom]
+
+  set best ""
+  set distance 1e30
+  foreach candidate [list $edge $band] {
+    lassign $candidate candidate_x candidate_y
+    set length [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_repeater {inst} {
+  string match {[IB][NU][VF]*} [[$inst getMaster] getName]
+}
+
+# Driver of a net, seen through inverters and buffers
+proc source_point {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {![is_repeater $driver]} { return [inst_centre $driver] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Slice pin that a net reaches, seen through inverters and buffers
+proc sink_point {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+      if {[is_repeater $inst]} { set next [[$inst findITerm Y] getNet] }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+set halo_x 1.08
+set halo_y 2.16
+set keep_out {}
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  lassign [inst_box $name] left bottom right top
+  lappend keep_out [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] \
+    [expr {$right + $halo_x}] [expr {$top + $halo_y}]]
+}
+
+set moved 0
+set skipped 0
+set run_length 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_transport* [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set from [source_point [[$inst findITerm D] getNet]]
+  set to [sink_point [[$inst findITerm QN] getNet]]
+  if {$from eq "" || $to eq ""} {
+    incr skipped
+    continue
+  }
+  lassign [halfway $from $to] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set run_length [expr {$run_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  incr moved
+}
+puts [format "transport registers: %d moved halfway, %d left to the placer, mean run %.1f um" \
+  $moved $skipped [expr {$moved ? $run_length / $moved : 0}]]
+foreach name [array names fence_prefixes] {
+  join_fence $name
+}
+detailed_placement
 
 # REPAIR
 estimate_parasitics -placement

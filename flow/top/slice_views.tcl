@@ -21,6 +21,14 @@ foreach macro {fakeram7_256x32 fakeregfile_64x64} {
 
 read_db $::env(SLICE_ODB)
 
+# A slice with a clock tree is timed with propagated clocks, and its views
+# keep the latency of the tree.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set has_tree [expr {[llength [$clock_net getITerms]] < 100}]
+if {$has_tree} {
+  set ::clock_tree_built 1
+}
+
 # CONSTRAINTS
 # write_timing_model folds the input driver into every arc, the clock's too,
 # so the views are written from the slice constraints less set_driving_cell.
@@ -39,10 +47,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # VIEWS
-# The model gives clk a clock tree path taken from the slice's unbuffered
-# clock net (about 0.77 ns), while its arcs count from an ideal clock. A top
-# with an ideal clock subtracts that path from every output arc, which made
-# the credit arcs negative. The path is left out until the slice has a tree.
+# Without a tree, the model gives clk a clock tree path taken from the
+# slice's unbuffered clock net (about 0.77 ns), while its arcs count from an
+# ideal clock. A top with an ideal clock subtracts that path from every output
+# arc, which made the credit arcs negative. The path is then left out.
 set model $views/wpf_slice_$corner.lib
 write_timing_model -library_name wpf_slice_$corner -cell_name wpf_slice $model.full
 
@@ -60,7 +68,7 @@ while {[gets $source line] >= 0} {
     lappend group $line
     incr depth [expr {[string length $line] - [string length [string map {"\{" ""} $line]]}]
     incr depth [expr {[string length [string map {"\}" ""} $line]] - [string length $line]}]
-    if {!$depth && ![string match *clock_tree_path* [join $group]]} {
+    if {!$depth && ($has_tree || ![string match *clock_tree_path* [join $group]])} {
       puts $target [join $group "\n"]
     }
     continue

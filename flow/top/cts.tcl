@@ -1,0 +1,265 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+set build $::env(TOP_BUILD)
+open_stage $build/scan.odb
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# FENCES
+# The fences have done their work in placement. Left in place, they would
+# keep tree and repair buffers out of the north band and the band strip.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SLICE INSERTION DELAY
+# The slice views give clk a clock tree path, the latency from the pin to the
+# slice registers. Sign-off times the path midway between its early and late
+# values, and so does the balance below.
+proc slice_latency {corner} {
+  set source [open $::env(SLICE_VIEWS)/wpf_slice_$corner.lib]
+  set values {}
+  set wanted 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {timing_type\s*:\s*"?(min|max)_clock_tree_path} $line]} {
+      set wanted 1
+    } elseif {$wanted && [regexp {values\s*\(\s*"([^"]*)"} $line -> row]} {
+      lappend values [lindex [split $row ,] 0]
+      set wanted 0
+    }
+  }
+  close $source
+  if {![llength $values]} { return 0.0 }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set slice_latency [dict create]
+foreach corner {slow fast} {
+  dict set slice_latency $corner [slice_latency $corner]
+  puts [format "slice clock latency %s: %.1f ps" $corner [dict get $slice_latency $corner]]
+}
+
+# SLICE CLOCK PINS
+# The slices are taken off clk while the tree is built, or the tree builder
+# would give them a macro tree of its own, and hung on the register tree
+# afterwards at the point that matches their latency.
+set clock_net [[$block findBTerm clk] getNet]
+set slice_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend slice_clocks $iterm
+  }
+}
+foreach iterm $slice_clocks {
+  $iterm disconnect
+}
+puts "slice clock pins taken off: [llength $slice_clocks]"
+
+# CLOCK TREE
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# SLICE BALANCE
+# A slice register must see the clock with the top registers, so the slice
+# pin is fed that much ahead of them. Each slice gets a BUFx12 next to the
+# tree buffer whose output arrival suits it best, and the buffer drives the
+# wire to the pin.
+proc arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} { return "" }
+  sta::time_sta_ui [dict get $times clk $corner]
+}
+
+# Whether a tree net hangs from clk through buffers alone, with no clock gate
+proc ungated {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "clk"} { return 1 }
+      }
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - [dict get $slice_latency slow]}]
+puts [format "mean register arrival slow %.1f ps, slice pin target %.1f ps" $register_mean $target]
+
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  if {![ungated $net]} continue
+  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  set time [arrival [get_pins $name] slow]
+  if {$time eq ""} continue
+  lappend taps [list $net $time {*}[centre [[$driver getInst] getBBox]]]
+}
+
+# Best tap for a slice pin, with the buffer and its wire taken as a fixed
+# delay plus a delay per um of distance
+proc best_tap {pin_x pin_y fixed per_um} {
+  global taps target
+  set best ""
+  set score 1e30
+  foreach tap $taps {
+    lassign $tap net time x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set cost [expr {abs($time + $fixed + $per_um * $distance - $target) + 0.02 * $distance}]
+    if {$cost < $score} {
+      set score $cost
+      set best [list {*}$tap $distance]
+    }
+  }
+  return $best
+}
+
+proc hang {buffer tap} {
+  lassign $tap net time x y
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The first choice takes the buffer and its wire as 20 ps and 0.1 ps/um. The
+# second scales that by what the first one measured.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+set hung {}
+foreach iterm $slice_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set tap [best_tap $pin_x $pin_y 20.0 0.1]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_slice_[incr index]]
+  set output [odb::dbNet_create $block [$buffer getName]_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  hang $buffer $tap
+  lappend hung [list $iterm $buffer $tap]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set second {}
+foreach entry $hung {
+  lassign $entry iterm buffer tap
+  lassign $tap net time x y distance
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set measured [expr {[arrival [get_pins $name] slow] - $time}]
+  set scale [expr {$measured / (20.0 + 0.1 * $distance)}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set next [best_tap $pin_x $pin_y [expr {20.0 * $scale}] [expr {0.1 * $scale}]]
+  puts [format "%s: tap %s at %.1f ps gave %.1f ps at the pin, next %s at %.1f ps" $name \
+    [$net getName] $time [expr {$time + $measured}] [[lindex $next 0] getName] [lindex $next 1]]
+  hang $buffer $next
+  lappend second [list $iterm $buffer $next $tap [expr {$time + $measured}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The second choice is kept only where it lands nearer the target.
+set undone 0
+foreach entry $second {
+  lassign $entry iterm buffer next first first_arrival
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set arrival [arrival [get_pins $name] slow]
+  if {abs($arrival - $target) > abs($first_arrival - $target)} {
+    hang $buffer $first
+    incr undone
+  }
+}
+if {$undone} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+foreach iterm $slice_clocks {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  foreach corner {slow fast} {
+    set pin_time [arrival [get_pins $name] $corner]
+    set registers [mean_clock_arrival clk $corner]
+    puts [format "%s %s: pin %.1f ps, slice registers %.1f ps, top registers %.1f ps" $name $corner \
+      $pin_time [expr {$pin_time + [dict get $slice_latency $corner]}] $registers]
+  }
+}
+
+# PORT REGISTERS
+# Port budgets count from the mean arrival, so the registers behind the tap,
+# trace and trigger pins must sit close to it.
+set port_registers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -from [get_ports {tap_valid* tap_addr* tap_be* tap_wdata* tap_rdata*}]] {
+  lappend port_registers [get_full_name [[get_property $path endpoint] instance]]
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -to [get_ports {tap_ready* trace_* trig_out}]] {
+  lappend port_registers [get_full_name [[get_property $path startpoint] instance]]
+}
+set port_registers [lsort -unique $port_registers]
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival clk $corner]
+  set low 1e30
+  set high -1e30
+  foreach cell $port_registers {
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {$clock_pin eq ""} continue
+    set time [arrival $clock_pin $corner]
+    if {$time eq ""} continue
+    set low [expr {min($low, $time - $mean)}]
+    set high [expr {max($high, $time - $mean)}]
+  }
+  puts [format "port registers %s: %d, %.1f to %.1f ps from the mean of %.1f ps" \
+    $corner [llength $port_registers] $low $high $mean]
+}
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_stage cts_before_repair
+
+# REPAIR
+repair_design
+repair_timing -setup -repair_tns 100 -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_stage cts
+
+save_stage $build/cts.odb

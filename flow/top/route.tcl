@@ -1,0 +1,26 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+
+set build $::env(TOP_BUILD)
+open_stage $build/groute.odb
+
+set reports $build/reports
+file mkdir $reports
+
+# DETAILED ROUTE
+# Signals stay on M2 to M7, since M8 and M9 carry the grid.
+set_thread_count $::env(TOP_THREADS)
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check is expected to
+# find nothing.
+check_antennas -report_file $reports/route_antennas.rpt
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement
+global_connect
+
+save_stage $build/route.odb
