@@ -8,7 +8,7 @@ BUILD := build
 -include flow/top/top.mk
 -include scripts/checks.mk
 
-.PHONY: bench bench-slice bench-top mutants early ci model signoff
+.PHONY: bench bench-slice bench-top mutants early ci model signoff top-signoff
 
 # FUNCTION
 bench: bench-top bench-slice
@@ -29,6 +29,18 @@ model:
 early: slice-place top-synth
 	signoff run signoff/wpf_slice.toml --early $(BUILD)/wpf_slice/place.odb --out $(BUILD)/signoff/wpf_slice.early
 	signoff run signoff/wpf_top.toml --early $(BUILD)/wpf_top/synth.v --out $(BUILD)/signoff/wpf_top.early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off run of each, then the
+# project's own checks. A level's verdict is in its log, and the run goes on
+# past a failing level so that every miss is known.
+top-signoff: top-final slice-signoff
+	-signoff run signoff/wpf_top.toml --out build/signoff/wpf_top -j 8 \
+	  > build/wpf_top/logs/signoff.log 2>&1
+	@tail -n 3 build/wpf_top/logs/signoff.log
+
+signoff: slice-signoff top-signoff
+	-$(MAKE) --no-print-directory own-checks
 
 # CI
 ci:
