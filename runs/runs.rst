@@ -40,3 +40,57 @@ Runs
      - see congestion map
      - not run
      - not recorded
+   * - slice_cts_2
+     - wpf_slice
+     - scan by clock gate, clock tree, repair at placement parasitics
+     - -5.2
+     - -12.9
+     - +9.3
+     - not run
+     - not run
+     - 12,071 um2, 61%
+   * - slice_groute_1
+     - wpf_slice
+     - global route of slice_cts_2 and repair; final incremental route stopped after an hour
+     - -74.1
+     - -245.8
+     - -54.9
+     - 0
+     - not run
+     - 12,071 um2, 61%
+   * - slice_cts_3
+     - wpf_slice
+     - clock tree with buffers every 40 um, repair at placement parasitics
+     - -4.8
+     - -13.0
+     - +9.4
+     - not run
+     - not run
+     - 12,072 um2, 61%
+   * - top_place_2
+     - wpf_top
+     - placement and global route without repair, slice estimate views
+     - -22.1 (+1.3 at placement)
+     - -189.2
+     - not analysed
+     - 882
+     - not run
+     - 87,157 um2 with slices, 65%
+   * - top_cts_1
+     - wpf_top
+     - scan and clock tree, hold repair stopped at its buffer limit, no database
+     - -277.4
+     - -1,295.9
+     - -26.0
+     - not run
+     - not run
+     - 87,960 um2, 65%
+   * - slice_groute_2
+     - wpf_slice
+     - global route of slice_cts_3, repair, second full route stopped on overflow
+     - -28.3
+     - -183.6
+     - -19.3
+     - 119 (second route)
+     - not run
+     - 12,072 um2, 61% before the route
