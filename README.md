@@ -16,28 +16,32 @@ corner and the spine-edge pins on the east side.
 
 ## Targets and results
 
-Figures come from the runs named in each row. The RTL and bench are those of
-commit 20db03e and later (a120864 changed the bench only); the flow figures
-come from the runs recorded in runs/, made on the tree of commit 91c8823.
-Nothing is signed off yet: no level has given SIGNOFF PASS.
+Figures come from the runs named in each row, recorded in runs/. The RTL and
+bench are those of commit a120864 (the RTL last changed at 41999aa); the flow
+figures come from the runs made on the tree of commit 895f23e. Nothing is
+signed off yet: no level has given SIGNOFF PASS, and no level is routed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.21 | bench `workload`, CI at 91c8823 |
+| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.21 | bench `workload` in CI |
 | tap to trigger, no bank contention | at most 10 cycles | 10 | bench `latency` |
 | marked burst latency | reported only | 14 cycles | bench `latency` |
-| mutants killed | signoff limit | 29 of 30 | `signoff --only mutants` |
-| line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` |
+| mutants killed | sign-off limit | 29 of 30 | `signoff --only mutants` in CI |
+| line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` in CI |
 | slice cells | about 25,000 | 37,536 (6 watch entries, flat synthesis) | slice_place_1 |
-| slice utilization | 53% | 52.1% | slice_place_1 |
-| slice setup at placement, SS | WNS no worse than about -40 ps | -16.4 ps (global route estimate) | slice_place_1 |
-| slice setup after tree, before repair | 0 | -85.5 ps, hold -62.1 ps | slice_cts_1 |
-| top setup, SS | 0 | -21.3 ps placed, -308 ps at global route | top_place_1 |
+| slice utilization | 53% | 52.1% placed, 61% after scan, tree and hold repair | slice_place_1, slice_cts_3 |
+| slice setup, SS | met | -16.4 ps placed; -28.3 ps at global route after repair | slice_place_1, slice_groute_2 |
+| slice hold, FF | met | -19.3 ps at global route after repair | slice_groute_2 |
+| slice global route | no overflow | 119 at the second route after repair | slice_groute_2 |
+| top setup, SS | met | -22.1 ps at global route before repair (estimate slice views) | top_place_2 |
+| top setup and hold after its tree | met | -277.4 ps (scan input of a slice in func mode), hold -26.0 ps | top_cts_1 |
+| port registers about the mean arrival | sign-off window | -40.8 to +61.2 ps | top_cts_1 |
 | channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_place_1 |
 | SLVT share | at most 32% of cells | 4.9% slice, 8.8% top, 5.3% chip (placed) | `make check-slvt` |
 | south-edge pin order | interface document | 2,977 pins in order | `make pin-order` on top_place_1 |
+| scan shift, all 11 chains | every chain flushes | no mismatch on the stitched slice and top | `scripts/scan_shift/run.py` |
 | static IR drop, sum of levels | 2.5% per rail | not measured | none |
-| routing, DRC, LVS, GDS | clean | not run at either level | none |
+| routing, DRC, LVS, GDS | clean | not reached at either level | none |
 | flat timing, both levels and modes | met | not run | none |
 
 ## What is closed and what is open
@@ -45,21 +49,24 @@ Nothing is signed off yet: no level has given SIGNOFF PASS.
 Closed:
 
 - specification, interface, design review table and reference model
-- full-size RTL of both levels, with the bench passing all eight runs, mutants
-  and coverage in CI
-- both levels placed at full size on the designed floorplan, slice scan
-  chains stitched and shifted in simulation, slice clock tree built
+- full-size RTL of both levels, with the bench passing all eight runs, and
+  mutants and coverage in CI
+- both levels placed at full size on the designed floorplan
+- scan chains stitched at both levels and shifted in simulation
+- the slice clock tree, and the top's tap transport timing at global route
 
-Open (each stands in `signoff/pending` or is listed here):
+Open (each stands in `signoff/pending`):
 
-- top timing at global route (-308 ps on the tap transport wires to the far
-  slices)
-- slice timing repair after the tree, routing, GDS and hand-off views
-- top clock tree, routing and GDS; the full `signoff run` at both levels
-- flat timing with extracted parasitics, the per-instance port slack and the
-  one rebudget of the slice constraint set
-- the sum of the two IR drops and the top scan chains
-- RTL freeze is not declared
+- slice global route overflow after repair, so no detailed route, GDS or
+  hand-off views from a routed slice yet
+- top: repair after global route stops OpenROAD, its clock tree stage stops
+  at the hold buffer limit, and the functional timing of the slice scan
+  inputs needs a decision in the constraints
+- the full `signoff run` of both levels (`make signoff`), flat timing with
+  extracted parasitics, the per-instance port slack and the one rebudget of
+  the slice constraint set, and the sum of the two IR drops
+- RTL freeze is not declared, because the top's timing after its tree is
+  not known yet
 
 ## Building
 
@@ -74,6 +81,9 @@ signed off.
 | `make bench` | the self-checking bench at both levels through `signoff` |
 | `make slice-place` | slice synthesis, floorplan, macros, pins, power grid, placement |
 | `make top-place` | top synthesis, floorplan, pins, power grid, placement |
+| `make slice-final`, `make top-final` | each level through scan, clock tree, routing and GDS |
+| `make signoff` | every level to GDS, `signoff run` of each, then `make own-checks` |
+| `make own-checks` | the project's own checks listed in runs/checks.rst |
 | `make model` | the throughput model of one slice |
 
 `build/` holds every result and is never committed.
