@@ -70,8 +70,12 @@ failed:
    * - ``scan-shift``
      - fails by default, no routed slice. On ``build/wpf_slice/scan.odb``
        both slice chains pass (6,140 flops each, even inversions, 257
-       compares, no mismatch) in 12 minutes. The top fails, since chains 8
-       to 10 are not stitched yet
+       compares, no mismatch) in 12 minutes. With the top's chains 8 to 10
+       stitched (``flow/top/scan.tcl`` on the top placed with the slice
+       estimate views), all eleven chains passed with no mismatch in 31
+       minutes, and the bad input that leaves SE open on one flop of chain 9
+       failed with 179 mismatches. The default target still fails until
+       both levels are routed
 
 Flat timing and the clock level check were run only on a scratch copy that
 leaves out the SPEF reads, on the synthesized top and the early slice netlist.
