@@ -74,8 +74,10 @@ failed:
        stitched (``flow/top/scan.tcl`` on the top placed with the slice
        estimate views), all eleven chains passed with no mismatch in 31
        minutes, and the bad input that leaves SE open on one flop of chain 9
-       failed with 179 mismatches. The default target still fails until
-       both levels are routed
+       failed with 179 mismatches. Both runs used the slice chains in their
+       earlier order by location; the order by clock gate of 163eb2b has
+       not been shifted yet. The default target still fails until both
+       levels are routed
 
 Flat timing and the clock level check were run only on a scratch copy that
 leaves out the SPEF reads, on the synthesized top and the early slice netlist.
