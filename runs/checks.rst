@@ -75,8 +75,9 @@ failed:
        estimate views), all eleven chains passed with no mismatch in 31
        minutes, and the bad input that leaves SE open on one flop of chain 9
        failed with 179 mismatches. Both runs used the slice chains in their
-       earlier order by location; the order by clock gate of 163eb2b has
-       not been shifted yet. The default target still fails until both
+       earlier order by location. The slice alone in its order by clock
+       gate (163eb2b) also passed (two chains of 6,140 flops, 257 compares
+       each, no mismatch). The default target still fails until both
        levels are routed
 
 Flat timing and the clock level check were run only on a scratch copy that
