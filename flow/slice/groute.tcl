@@ -28,6 +28,10 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement -max_displacement {60 60}
 check_placement
 
+# The repairs add cells at the south end of the pin edge and at the bank
+# corner, and at 25% the second route ended there with 119 overflow. The
+# routes use 47% of the tracks on average, so the reserve is cut to 15%.
+set_global_routing_layer_adjustment M2-M6 0.15
 global_route -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing
