@@ -94,3 +94,12 @@ Runs
      - 119 (second route)
      - not run
      - 12,072 um2, 61% before the route
+   * - slice_groute_3
+     - wpf_slice
+     - global route of slice_cts_3, repair, second full route at a 15% reserve
+     - -29.4
+     - -288.2
+     - -6.3
+     - 0
+     - not run
+     - 12,189 um2, 62%

@@ -52,6 +52,12 @@ Results
      - -19.3
      - -101
      - 119 at the second route
+   * - slice_groute_3, second route at a 15% reserve
+     - -29.4
+     - -288
+     - -6.3
+     - -11.7
+     - 0
 
 Lines from ``build/wpf_slice/logs/groute.log`` (slice_groute_2)::
 
@@ -76,6 +82,21 @@ Diagnosis
   still spreads over the slice.
 - Hold repair on the global routes stops at 10% more buffers, so about
   100 ps of hold TNS is left to an ECO after routing.
+
+Second route with less reserve
+------------------------------
+
+Run slice_groute_3 repeated the stage with the second route's layer
+adjustment cut from 25% to 15% on M2 to M6 (a5fca1a). The first route and
+the repairs repeated exactly, and the second route ended with no overflow
+after four extra iterations, at 40% use. It was made by
+``flow/slice/groute.tcl`` at 6 threads in a scratch folder and taken as the
+stage's database, where make runs it at 8. Its figures are in the last row
+of the table above::
+
+    Total          2541593       1005479           39.56%             0 /  0 /  0
+    worst slack max -29.4
+    worst slack min -6.3
 
 Next
 ----

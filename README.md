@@ -18,7 +18,7 @@ corner and the spine-edge pins on the east side.
 
 Figures come from the runs named in each row, recorded in runs/. The RTL and
 bench are those of commit a120864 (the RTL last changed at 41999aa); the flow
-figures come from the runs made on the tree of commit 895f23e. Nothing is
+figures come from the runs made on the trees of commits 895f23e and a5fca1a. Nothing is
 signed off yet: no level has given SIGNOFF PASS, and no level is routed.
 
 | target | specification | measured | run |
@@ -30,9 +30,9 @@ signed off yet: no level has given SIGNOFF PASS, and no level is routed.
 | line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` in CI |
 | slice cells | about 25,000 | 37,536 (6 watch entries, flat synthesis) | slice_place_1 |
 | slice utilization | 53% | 52.1% placed, 61% after scan, tree and hold repair | slice_place_1, slice_cts_3 |
-| slice setup, SS | met | -16.4 ps placed; -28.3 ps at global route after repair | slice_place_1, slice_groute_2 |
-| slice hold, FF | met | -19.3 ps at global route after repair | slice_groute_2 |
-| slice global route | no overflow | 119 at the second route after repair | slice_groute_2 |
+| slice setup, SS | met | -16.4 ps placed; -29.4 ps at global route after repair | slice_place_1, slice_groute_3 |
+| slice hold, FF | met | -6.3 ps at global route after repair | slice_groute_3 |
+| slice global route | no overflow | 0 after repair | slice_groute_3 |
 | top setup, SS | met | -22.1 ps at global route before repair (estimate slice views) | top_place_2 |
 | top setup and hold after its tree | met | -277.4 ps (scan input of a slice in func mode), hold -26.0 ps | top_cts_1 |
 | port registers about the mean arrival | sign-off window | -40.8 to +61.2 ps | top_cts_1 |
@@ -57,8 +57,7 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- slice global route overflow after repair, so no detailed route, GDS or
-  hand-off views from a routed slice yet
+- slice detailed route, GDS and hand-off views from a routed slice
 - top: repair after global route stops OpenROAD, its clock tree stage stops
   at the hold buffer limit, and the functional timing of the slice scan
   inputs needs a decision in the constraints
