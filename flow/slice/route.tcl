@@ -10,7 +10,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # DETAILED ROUTE
 set_thread_count 8
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
+detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
