@@ -102,12 +102,14 @@ Detailed route
 --------------
 
 The detailed route of slice_groute_3 (``make slice-route``, 8 threads,
-dd4b501) went from 12,268 violations after its first pass to 24 at the 14th
+dd4b501) went from 38,147 violations after its first pass and 12,268 after
+the second to 24 at the 14th
 iteration and 1 at the 34th, and was still running its remaining
 iterations, up to the limit of 64, when the session had to end. It was
 stopped there, so antennas, fill, the routed database and the GDS were not
 reached::
 
+    [INFO DRT-0199]   Number of violations = 38147.
     [INFO DRT-0199]   Number of violations = 12268.
     [INFO DRT-0199]   Number of violations = 24.
     [INFO DRT-0199]   Number of violations = 1.
