@@ -46,6 +46,13 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.3 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
+# The core scan inputs reach nothing but the SI pins of scan flops, in the
+# top and through the slice scan inputs, and every SE pin follows scan_en,
+# which this mode holds at 0. No functional path starts at them, so they are
+# false paths here and are timed in shift mode. scripts/check_scan_inputs.py
+# proves the structure on both final netlists.
+set_false_path -from $core_scan_in
+
 set_input_delay {*}$register -max 3000 [get_ports {scan_in[10]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$register -max 3000 [get_ports {scan_out[10]}]

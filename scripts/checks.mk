@@ -2,8 +2,10 @@ CHECK_SLICE_DB ?= $(firstword $(wildcard build/wpf_slice/final.odb) build/wpf_sl
 CHECK_TOP_DB ?= $(firstword $(wildcard build/wpf_top/final.odb) build/wpf_top/place.odb)
 CHECK_SCAN_SLICE ?= $(firstword $(wildcard build/wpf_slice/final.odb build/wpf_slice/scan.odb) build/wpf_slice/final.odb)
 CHECK_SCAN_TOP ?= build/wpf_top/final.odb
+CHECK_SCAN_INPUTS_TOP ?= build/wpf_top/final.v
+CHECK_SCAN_INPUTS_SLICE ?= build/wpf_slice/final.v
 FLAT_CORNERS ?= slow fast
-OWN_CHECKS := xcheck check-slvt check-channels check-ir-sum check-clock-levels flat-timing scan-shift pin-order
+OWN_CHECKS := xcheck check-slvt check-channels check-ir-sum check-clock-levels flat-timing scan-shift pin-order check-scan-inputs
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -58,6 +60,15 @@ scan-shift:
 	python3 scripts/scan_shift/run.py --slice $(CHECK_SCAN_SLICE) --work build/checks/scan_shift/slice
 	python3 scripts/scan_shift/run.py --slice $(CHECK_SCAN_SLICE) --top $(CHECK_SCAN_TOP) \
 	  --work build/checks/scan_shift/top --timeout 14400
+
+# The functional false paths from scan_in[0] to scan_in[9] hold only while
+# this proof passes on the netlists being signed off.
+check-scan-inputs:
+	python3 scripts/check_scan_inputs.py --top $(CHECK_SCAN_INPUTS_TOP) --slice $(CHECK_SCAN_INPUTS_SLICE)
+
+.PHONY: check-scan-inputs-cases
+check-scan-inputs-cases:
+	tests/cases/scan_inputs/run.sh
 
 # ALL OWN CHECKS
 own-checks:
