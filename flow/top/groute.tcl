@@ -32,35 +32,33 @@ set skip_clock [expr {$from eq "place" ? {-skip_large_fanout_nets 1000} : {}}]
 # The last overflow sits in a few cells beside the slice pins, where the
 # extra iterations grew to minutes each without removing it. The route stops
 # after ten of them and the overflow is reported for the detailed router.
-pin_access
 global_route -congestion_report_file $reports/${stage}_congestion.rpt -verbose {*}$skip_clock \
   -congestion_iterations 10 -allow_congestion
 
 estimate_parasitics -global_routing
 report_stage ${stage}_before_repair
 
-# REPAIR
-# Buffers and sizes follow the routed wires, and only the nets that repair
-# and legalization touch are routed again.
+# REPAIR ON GLOBAL ROUTES
+# The repairs read the parasitics of the first route, and the top is then
+# routed once more from scratch, as the slice is. A pin_access run ahead of
+# the first route made repair_design crash in the router's dirty-net update
+# (grt addDirtyNet), so the router finds its own access points. Hold repair
+# that runs out of buffers leaves its misses for the report, not the stage.
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_design.rpt \
-  -allow_congestion
-
-estimate_parasitics -global_routing
 if {$from eq "place"} {
   repair_timing -setup -repair_tns 100
 } else {
   repair_timing -setup -repair_tns 100 -hold_margin 10
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_timing.rpt \
-  -allow_congestion
+detailed_placement -max_displacement {60 60}
 check_placement
 global_connect
+
+global_route -congestion_report_file $reports/${stage}_congestion_repaired.rpt -verbose {*}$skip_clock \
+  -congestion_iterations 10 -allow_congestion
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -8,10 +8,10 @@ set reports $build/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# Signals stay on M2 to M7, since M8 and M9 carry the grid.
+# Signals stay on M2 to M7, as set_routing_layers gives them, since M8 and M9
+# carry the grid.
 set_thread_count $::env(TOP_THREADS)
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check is expected to
