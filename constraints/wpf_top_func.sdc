@@ -49,9 +49,12 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # The core scan inputs reach nothing but the SI pins of scan flops, in the
 # top and through the slice scan inputs, and every SE pin follows scan_en,
 # which this mode holds at 0. No functional path starts at them, so they are
-# false paths here and are timed in shift mode. scripts/check_scan_inputs.py
-# proves the structure on both final netlists.
+# false paths here and are timed in shift mode. The scan outputs carry the
+# last flop of each chain through buffers and inverters alone and are not sampled in this
+# mode, so paths to them are false as well. scripts/check_scan_inputs.py
+# proves both structures on the final netlists.
 set_false_path -from $core_scan_in
+set_false_path -to $core_scan_out
 
 set_input_delay {*}$register -max 3000 [get_ports {scan_in[10]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[10]}]
@@ -80,9 +83,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers on
 # their own clocks, so the input delay only anchors the path. They are bounded
 # at one core period to the first stage and have no hold check. reg_rst_n also
-# reaches the core side of the crossing, so both are anchored to clk.
+# reaches the core side of the crossing, so both are anchored to clk. The
+# anchor is the ideal clock edge, because a reference pin would add the tree
+# latency (about 440 ps) to the input delay, which -ignore_clock_latency
+# leaves in, and the bound would then allow the wire barely 80 ps.
 set resets [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core -max [expr {0.3 * $core_period}] $resets
-set_input_delay {*}$core -min 0 $resets
+set_input_delay -clock clk -max [expr {0.3 * $core_period}] $resets
+set_input_delay -clock clk -min 0 $resets
 set_max_delay -ignore_clock_latency -from $resets $core_period
 set_false_path -hold -from $resets

@@ -69,9 +69,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers on
 # their own clocks, so the input delay only anchors the path. They are bounded
 # at one core period to the first stage and have no hold check. reg_rst_n also
-# reaches the core side of the crossing, so both are anchored to clk.
+# reaches the core side of the crossing, so both are anchored to clk. The
+# anchor is the ideal clock edge, because a reference pin would add the tree
+# latency (about 440 ps) to the input delay, which -ignore_clock_latency
+# leaves in, and the bound would then allow the wire barely 80 ps.
 set resets [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core -max $port_budget $resets
-set_input_delay {*}$core -min 0 $resets
+set_input_delay -clock clk -max $port_budget $resets
+set_input_delay -clock clk -min 0 $resets
 set_max_delay -ignore_clock_latency -from $resets $core_period
 set_false_path -hold -from $resets

@@ -135,6 +135,9 @@ Buses are flat packed vectors. Port p of a per-port bus owns bits
      -
      - chain outputs
 
+``scan_out`` is defined only in shift mode and is not sampled in functional
+mode, where it follows the last flop of its chain.
+
 Tap transfer
 ^^^^^^^^^^^^
 

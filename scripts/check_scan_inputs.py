@@ -11,6 +11,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 TOP = "wpf_top"
 SLICE = "wpf_slice"
 TOP_SCAN_INPUTS = [f"scan_in[{index}]" for index in range(10)]   # core chains only, scan_in[10] is on reg_clk
+TOP_SCAN_OUTPUTS = [f"scan_out[{index}]" for index in range(10)]
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
@@ -39,6 +40,7 @@ class Cell:
         self.pins = {}            # pin: direction
         self.functions = {}       # output pin: expression
         self.next_state = None
+        self.state = None         # ff variables, true then inverted
         self.sequential = False
 
     def inputs(self):
@@ -78,6 +80,8 @@ def read_library(masters):
                 pin = match.group(2)
             elif group or match.group(5):
                 cell.sequential = True
+                if group == "ff":
+                    cell.state = [name.strip() for name in match.group(2).split(",")]
             elif attribute == "next_state":
                 cell.next_state = match.group(4).strip()
             elif pin is not None and attribute == "direction":
@@ -130,6 +134,24 @@ def check_scan_flop(cells, master):
         states = {evaluate(cell.next_state, {"D": data, "SI": scan, "SE": 0}) for scan in (0, 1)}
         if len(states) != 1:
             raise CheckError(f"{master} next state {cell.next_state} depends on SI with SE at 0")
+
+
+def shift_inversion(cells, master, pin):
+    """0 if the output shows the SI value last shifted in, 1 if it shows its complement."""
+    cell = cells[master]
+    function = cell.functions.get(pin)
+    if cell.next_state is None or not cell.state or len(cell.state) != 2 or function is None:
+        raise CheckError(f"{master} has no ff state, next state or {pin} function in Liberty")
+    shown = set()
+    for data in (0, 1):
+        outputs = []
+        for scan in (0, 1):
+            state = evaluate(cell.next_state, {"D": data, "SI": scan, "SE": 1})
+            outputs.append(evaluate(function, {cell.state[0]: state, cell.state[1]: not state}))
+        shown.add(tuple(outputs))
+    if len(shown) != 1 or outputs[0] == outputs[1]:
+        raise CheckError(f"{master}/{pin} does not follow SI with SE at 1")
+    return int(outputs[0])
 
 
 # VERILOG
@@ -528,9 +550,95 @@ def trace_test_mode(netlist, scan_nets):
     return problems, len(cells)
 
 
+# SCAN OUTPUT PATHS
+
+class Tail:
+    def __init__(self):
+        self.flop = self.master = self.pin = self.via = None
+        self.stages = []          # from the flop to the port
+        self.inverted = 0
+        self.problems = []
+
+
+def trace_output(netlist, port, enter_slice):
+    """The buffer chain back from an output port to the flop at the end of its chain."""
+    tail = Tail()
+    module = netlist.module
+    if module.ports.get(port) != "output":
+        tail.problems.append(f"{module.name} has no output {port}")
+        return tail
+
+    net, nets = netlist.root(port), set()
+    while True:
+        drivers = netlist.drivers.get(net, []) if net is not None else []
+        through = f", through {path_kind(tail.stages)}," if tail.stages else ""
+        if len(drivers) != 1 or drivers[0][0] != "pin":
+            found = ", ".join(map(netlist.describe, drivers)) or "nothing"
+            tail.problems.append(f"{port} is driven{through} by {found}")
+            return tail
+        if net in nets:
+            tail.problems.append(f"{port} sits on a buffer loop")
+            return tail
+        nets.add(net)
+        index, pin = drivers[0][1], drivers[0][2]
+        master, name, _ = module.instances[index]
+        kind = stage(netlist, index) if master in netlist.cells else None
+        if not kind:
+            break
+        tail.stages.insert(0, kind)
+        net = netlist.other_pin(index, "input")[1]
+
+    if SCAN_FLOP.match(master) and pin in ("Q", "QN"):
+        tail.flop, tail.master, tail.pin = name, master, pin
+        tail.inverted = shift_inversion(netlist.cells, master, pin)
+    elif netlist.block is not None and master == netlist.block.name and SCAN_OUT.match(pin):
+        inner = enter_slice(pin)
+        tail.via = f"{name}/{pin}"
+        if inner.flop is None:
+            tail.problems.append(f"{port} comes from {tail.via}, which has no scan flop behind it")
+            return tail
+        tail.flop, tail.master, tail.pin = f"{name}/{inner.flop}", inner.master, inner.pin
+        tail.inverted = inner.inverted
+        tail.stages = inner.stages + ["slice"] + tail.stages
+    else:
+        tail.problems.append(f"{port} is driven{through} by {netlist.describe(drivers[0])}")
+        return tail
+    tail.inverted = (tail.inverted + tail.stages.count("inv")) % 2
+
+    for load in scan_loads(netlist, net):
+        tail.problems.append(f"{port} does not end a chain, {tail.via or tail.flop + '/' + pin} also reaches {load}")
+    return tail
+
+
+def scan_loads(netlist, net):
+    """SI and slice scan_in pins that a net reaches through buffers and inverters."""
+    found, pending, seen = [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load in netlist.loads[net]:
+            if load[0] != "pin":
+                continue
+            index, pin = load[1], load[2]
+            master = netlist.master(index)
+            kind = stage(netlist, index) if master in netlist.cells else None
+            if kind:
+                pending.append(netlist.other_pin(index, "output")[1])
+            elif (SCAN_FLOP.match(master) and pin == "SI") or (
+                    netlist.block is not None and master == netlist.block.name and SLICE_SCAN_IN.match(pin)):
+                found.append(netlist.describe(load))
+    return found
+
+
 # REPORT
 
-def check_module(netlist, path, ports, enter_slice=None):
+def plural(count, word):
+    return f"{count} {word}{'s' * (count != 1)}"
+
+
+def check_module(netlist, path, ports, outputs, enter_slice=None, leave_slice=None):
     module = netlist.module
     print(f"{module.name} ({path})")
     cones = {port: trace_input(netlist, port, enter_slice) for port in ports}
@@ -565,13 +673,29 @@ def check_module(netlist, path, ports, enter_slice=None):
     problems += test_problems
     print(f"  test_mode: {reached} cells in its logic cone, "
           + ("none at SI, SE or a scan net" if not test_problems else f"{len(test_problems)} at scan pins or nets"))
+
+    tails = {port: trace_output(netlist, port, leave_slice) for port in outputs}
+    owners = {}
+    for port, tail in tails.items():
+        problems += tail.problems
+        if tail.flop is None:
+            print(f"  {port}: no scan flop found")
+            continue
+        if tail.flop in owners:
+            problems.append(f"{port} and {owners[tail.flop]} both come from {tail.flop}")
+        owners.setdefault(tail.flop, port)
+        via = f" via {tail.via}" if tail.via else ""
+        print(f"  {port}: {tail.flop}/{tail.pin} ({tail.master}){via}; {path_kind(tail.stages) or 'direct'}; "
+              f"{plural(tail.stages.count('buf'), 'buffer')}, {plural(tail.stages.count('inv'), 'inverter')}; "
+              f"{'inverts' if tail.inverted else 'keeps'} SI")
+
     for problem in problems:
         print(f"  error: {problem}")
-    return cones, problems
+    return cones, tails, problems
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove that the core scan inputs reach only scan paths.")
+    parser = argparse.ArgumentParser(description="Prove that the core scan ports connect only to scan paths.")
     parser.add_argument("--top", required=True, help="wpf_top structural netlist")
     parser.add_argument("--slice", required=True, help="wpf_slice structural netlist")
     args = parser.parse_args()
@@ -579,15 +703,19 @@ def main():
         block = read_module(args.slice, SLICE)
         top = read_module(args.top, TOP)
         cells = read_library({instance[0] for module in (block, top) for instance in module.instances})
-        slice_ports = block.buses.get("scan_in")
-        if not slice_ports:
-            raise CheckError(f"{SLICE} has no scan_in port")
+        slice_ports = {}
+        for name in ("scan_in", "scan_out"):
+            if not block.buses.get(name):
+                raise CheckError(f"{SLICE} has no {name} port")
+            slice_ports[name] = sorted(block.buses[name], key=lambda bit: int(re.sub(r"\D", "", bit) or 0))
 
         slice_netlist = Netlist(block, cells)
-        slice_ports = sorted(slice_ports, key=lambda bit: int(re.sub(r"\D", "", bit) or 0))
-        slice_cones, problems = check_module(slice_netlist, args.slice, slice_ports)
+        slice_cones, slice_tails, problems = check_module(
+            slice_netlist, args.slice, slice_ports["scan_in"], slice_ports["scan_out"])
         top_netlist = Netlist(top, cells, block)
-        top_cones, top_problems = check_module(top_netlist, args.top, TOP_SCAN_INPUTS, slice_cones.__getitem__)
+        top_cones, top_tails, top_problems = check_module(
+            top_netlist, args.top, TOP_SCAN_INPUTS, TOP_SCAN_OUTPUTS,
+            slice_cones.__getitem__, slice_tails.__getitem__)
         problems += top_problems
     except CheckError as error:
         print(f"FAIL: {error}")
@@ -600,9 +728,12 @@ def main():
     if problems:
         print(f"FAIL: {len(problems)} problem{'s' * (len(problems) > 1)}, the first: {problems[0]}")
         return 1
+    tails = {tail.flop for tail in top_tails.values()}
     print(f"PASS: {TOP_SCAN_INPUTS[0]} to {TOP_SCAN_INPUTS[-1]} reach {endpoints.count('SI')} SI pins and "
           f"{endpoints.count('scan_out')} scan_out ports through buffers and inverters only, "
-          "every SE follows scan_en, and test_mode reaches neither")
+          "every SE follows scan_en, test_mode reaches neither, "
+          f"and {TOP_SCAN_OUTPUTS[0]} to {TOP_SCAN_OUTPUTS[-1]} come from {len(tails)} chain-end scan flops "
+          "through buffers and inverters only")
     return 0
 
 

@@ -61,8 +61,8 @@ scan-shift:
 	python3 scripts/scan_shift/run.py --slice $(CHECK_SCAN_SLICE) --top $(CHECK_SCAN_TOP) \
 	  --work build/checks/scan_shift/top --timeout 14400
 
-# The functional false paths from scan_in[0] to scan_in[9] hold only while
-# this proof passes on the netlists being signed off.
+# The functional false paths from scan_in[0] to scan_in[9] and to scan_out[0]
+# to scan_out[9] hold only while this proof passes on the netlists being signed off.
 check-scan-inputs:
 	python3 scripts/check_scan_inputs.py --top $(CHECK_SCAN_INPUTS_TOP) --slice $(CHECK_SCAN_INPUTS_SLICE)
 

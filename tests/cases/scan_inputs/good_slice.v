@@ -19,6 +19,7 @@ module wpf_slice (clk,
  wire gated;
  wire q0;
  wire q1;
+ wire scan_out_net_1;
 
  TAPCELL_ASAP7_75t_R TAP_0 ();
  BUFx2_ASAP7_75t_R scan_in_buffer_0 (.A(scan_in[0]),
@@ -44,5 +45,7 @@ module wpf_slice (clk,
     .B(1'b1),
     .Y(data_out));
  assign scan_out[0] = q0;
- assign scan_out[1] = q1;
+ BUFx2_ASAP7_75t_R scan_out_buffer_1 (.A(q1),
+    .Y(scan_out_net_1));
+ assign scan_out[1] = scan_out_net_1;
 endmodule

@@ -26,6 +26,8 @@ module wpf_top (clk,
  wire q8;
  wire q9;
  wire q10;
+ wire scan_out_slice_3;
+ wire q9_n;
 
  TAPCELL_ASAP7_75t_R TAP_0 ();
  BUFx2_ASAP7_75t_R scan_in_buffer_0 (.A(scan_in[0]),
@@ -52,7 +54,8 @@ module wpf_top (clk,
     .data_in(data_in[1]),
     .data_out(data_out[1]),
     .scan_in(scan_in[3:2]),
-    .scan_out(slice_scan_out[3:2]));
+    .scan_out({scan_out_slice_3,
+    slice_scan_out[2]}));
  wpf_slice u_slice2 (.clk(clk),
     .scan_en(scan_en_east),
     .test_mode(test_mode),
@@ -69,6 +72,8 @@ module wpf_top (clk,
     .data_out(data_out[3]),
     .scan_in(scan_in[7:6]),
     .scan_out(slice_scan_out[7:6]));
+ HB1xp67_ASAP7_75t_R scan_out_buffer_3 (.A(scan_out_slice_3),
+    .Y(slice_scan_out[3]));
  assign scan_out[7:0] = slice_scan_out;
 
  BUFx2_ASAP7_75t_R scan_in_buffer_8 (.A(scan_in[8]),
@@ -94,7 +99,9 @@ module wpf_top (clk,
     .SE(scan_en),
     .SI(scan_in[10]),
     .QN(q10));
+ INVx1_ASAP7_75t_R scan_out_invert_9 (.A(q9),
+    .Y(q9_n));
  assign scan_out[8] = q8,
-    scan_out[9] = q9;
+    scan_out[9] = q9_n;
  assign scan_out[10] = q10;
 endmodule

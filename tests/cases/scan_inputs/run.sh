@@ -6,6 +6,9 @@ check=../../../scripts/check_scan_inputs.py
 # verdict | top netlist | slice netlist | text the output must contain
 cases=(
   "PASS|good_top.v|good_slice.v|reach 10 SI pins"
+  "PASS|good_top.v|good_slice.v|come from 10 chain-end scan flops"
+  "PASS|good_top.v|good_slice.v|scan_out[3]: u_slice1/chain1_flop/QN (SDFHx1_ASAP7_75t_R) via u_slice1/scan_out[1]; buf x1 > slice > buf x1; 2 buffers, 0 inverters; inverts SI"
+  "PASS|good_top.v|good_slice.v|scan_out[9]: chain9_flop/QN (SDFLx1_ASAP7_75t_R); inv x1; 0 buffers, 1 inverter; keeps SI"
   "FAIL|bad_si_gate_top.v|good_slice.v|scan_in[8] reaches leak_gate/A (AND2x2_ASAP7_75t_R)"
   "FAIL|good_top.v|bad_si_d_slice.v|scan_in[0] reaches chain1_flop/D (SDFHx1_ASAP7_75t_R)"
   "FAIL|good_top.v|bad_se_tie_slice.v|chain0_flop/SE is driven by scan_en_tie/L (TIELOx1_ASAP7_75t_R)"
@@ -19,6 +22,16 @@ cases=(
   "FAIL|bad_assign_top.v|good_slice.v|cannot follow"
   "FAIL|good_top.v|good_top.v|holds no module wpf_slice"
   "FAIL|good_top.v|missing_slice.v|cannot read the netlist missing_slice.v"
+  "FAIL|bad_so_gate_top.v|good_slice.v|scan_out[8] is driven, through buf x1, by scan_out_gate_8/Y (AND2x2_ASAP7_75t_R)"
+  "FAIL|bad_so_flop_top.v|good_slice.v|scan_out[9] is driven by chain9_shadow/QN (DFFHQNx1_ASAP7_75t_R)"
+  "FAIL|bad_so_bypass_top.v|good_slice.v|scan_out[9] is driven, through inv x2 > buf x1, by port scan_in[9]"
+  "FAIL|bad_so_shared_top.v|good_slice.v|scan_out[9] and scan_out[8] both come from chain8_flop"
+  "FAIL|bad_so_open_top.v|good_slice.v|scan_out[9] is driven by nothing"
+  "FAIL|good_top.v|bad_so_tie_slice.v|scan_out[1] is driven by scan_out_tie_1/H (TIEHIx1_ASAP7_75t_R)"
+  "FAIL|good_top.v|bad_so_tie_slice.v|scan_out[7] comes from u_slice3/scan_out[1], which has no scan flop behind it"
+  "FAIL|good_top.v|bad_so_constant_slice.v|scan_out[0] is driven by constant 1'b0"
+  "FAIL|good_top.v|bad_so_not_end_slice.v|chain1_flop/QN also reaches chain1_next_flop/SI (SDFHx1_ASAP7_75t_R)"
+  "FAIL|good_top.v|bad_no_scan_out_slice.v|wpf_slice has no scan_out port"
 )
 
 failed=0
