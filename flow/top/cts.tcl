@@ -61,13 +61,158 @@ foreach iterm $slice_clocks {
 puts "slice clock pins taken off: [llength $slice_clocks]"
 
 # CLOCK TREE
+# The port registers stand in a strip 10.8 um high along the south edge. In
+# leaf clusters of the default 50 um and with unbuffered trunk segments up to
+# 70 um long, they lay -40.8 to +61.2 ps around the mean, outside the port
+# window. Clusters of at most 25 um and a buffer every 40 um brought them to
+# -18.6 to +27.7 ps.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -sink_clustering_max_diameter 25 -distance_between_buffers 40 \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# SCAN ORDER BY CLOCK LEAF
+# Chains 8 and 9 were stitched by location before the tree existed, so
+# neighbours in a chain often hang on different branches, and the skew
+# between them made most links miss hold in shift. The two chains are
+# stitched again with the flops of each leaf net together. The leaves of the
+# west half are taken as a snake of three bands from south to north and those
+# of the east half from north to south, so that the chains start by scan_in
+# at the west end of the band and end by scan_out at its east end. The flops
+# of a leaf alternate between the chains, so both run the same course.
+proc chain_flops {index} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
+  set tail [[$block findInst scan_out_buffer_$index] findITerm A]
+  set flops {}
+  while {$net ne [$tail getNet]} {
+    set next [next_flop $net [$tail getNet]]
+    if {$next eq ""} { error "chain $index breaks at net [$net getName]" }
+    if {$next eq "tail"} break
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# The scan stage repaired the design after stitching, so a link can run
+# through buffers that are shared with functional loads.
+proc next_flop {net tail} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq $tail} { return tail }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      }
+    }
+  }
+  return ""
+}
+
+proc snake {items bands {southward 0}} {
+  set ranked [lsort -integer -index 2 $items]
+  if {$southward} { set ranked [lreverse $ranked] }
+  set size [llength $ranked]
+  set order {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * $size / $bands}]
+    set last [expr {($band + 1) * $size / $bands - 1}]
+    set row [lsort -integer -index 1 [lrange $ranked $first $last]]
+    if {$band % 2 == 1} { set row [lreverse $row] }
+    foreach item $row { lappend order [lindex $item 0] }
+  }
+  return $order
+}
+
+set leaves {}
+foreach index {8 9} {
+  foreach flop [chain_flops $index] {
+    set box [$flop getBBox]
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] \
+      [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [$flop findITerm SI] disconnect
+  }
+}
+set centres {}
+dict for {leaf members} $leaves {
+  set xs 0
+  set ys 0
+  foreach item $members {
+    incr xs [lindex $item 1]
+    incr ys [lindex $item 2]
+  }
+  lappend centres [list $leaf [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
+}
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set west {}
+set east {}
+foreach item $centres {
+  if {[lindex $item 1] < $middle} { lappend west $item } else { lappend east $item }
+}
+set chains [dict create 8 {} 9 {}]
+set turn 8
+foreach leaf [concat [snake $west 3] [snake $east 3 1]] {
+  set members [dict get $leaves $leaf]
+  set bands [expr {max(1, int(sqrt([llength $members] / 16.0)))}]
+  foreach flop [snake $members $bands] {
+    dict lappend chains $turn $flop
+    set turn [expr {$turn == 8 ? 9 : 8}]
+  }
+}
+dict for {index order} $chains {
+  set previous [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
+  set position 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_leaf_net_${index}_$position]
+      $output connect $previous
+    }
+    incr position
+  }
+  set tail [[$block findInst scan_out_buffer_$index] findITerm A]
+  $tail disconnect
+  $tail connect $previous
+  puts "chain $index restitched over [dict size $leaves] leaves: [llength $order] flops"
+}
+
+# Buffers that served only the old links now drive nothing.
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [llength [$output getBTerms]]} continue
+    if {[llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    incr unloaded
+  }
+}
+puts "buffers left without loads and removed: $unloaded"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+  if {[llength [$net getITerms]] == 1 && [string match scan_* [$net getName]]} {
+    [lindex [$net getITerms] 0] disconnect
+    odb::dbNet_destroy $net
+  }
+}
 estimate_parasitics -placement
 
 # SLICE BALANCE
@@ -249,9 +394,18 @@ report_clock_latency -digits 1 > $reports/cts_latency.rpt
 report_stage cts_before_repair
 
 # REPAIR
+# Hold repair that runs out of buffers (RSZ-0060) leaves its misses to the
+# later stages and the reports, rather than stopping the stage.
 repair_design
 repair_timing -setup -repair_tns 100 -hold_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# The tap inputs need about 100 ps of hold each, because their delays count
+# from the mean arrival with early derates against registers clocked late.
+# The platform bars the HB delay cells with the other xp cells, and they are
+# freed for this repair, which takes far fewer of them than of buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement
 global_connect
