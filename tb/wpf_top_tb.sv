@@ -1485,7 +1485,7 @@ module wpf_top_tb;
       int s;
       bit [31:0] data;
       bit [31:0] value;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 80000;
       init_run();
       light_setup(15);
       trig_must_stay_low = 1'b0;
@@ -1562,9 +1562,53 @@ module wpf_top_tb;
         random_traffic(60);
         wait_cycles(400);
       end
+
+      // reset with every log full and credits held
+      full_log_reset();
+      light_setup(15);
+      set_stage(0, 1, 6'h3F, 16'hFFFF);
+      arm(0);
+      random_traffic(60);
+      wait_cycles(400);
       drain();
       for (int k = 0; k < SLICES; k++)
         check_counters(k);
+    endtask
+
+    // Write hits on all sixteen ports outrun the trace until rst_n falls, and
+    // the reset discards the records and the held credits. The taps are
+    // stopped and the trace drained first, so the count starts from an empty log.
+    task full_log_reset();
+      longint start_transfers[SLICES];
+      longint start_records[SLICES];
+      longint outstanding;
+      drain();
+      write_hit_setup();
+      for (int s = 0; s < SLICES; s++) begin
+        start_transfers[s] = slice_transfers[s];
+        start_records[s] = slice_records[s];
+      end
+      write_pct = 100;
+      sticky_pct = 100;
+      random_traffic(100);
+      wait_cycles(300);
+
+      core_reset_fall();
+      for (int s = 0; s < SLICES; s++) begin
+        outstanding = (slice_transfers[s] - start_transfers[s]) - (slice_records[s] - start_records[s]);
+        note($sformatf("slice %0d: %0d write hits between tap and trace as rst_n falls", s, outstanding));
+        if (outstanding < 64)
+          fail($sformatf("slice %0d has %0d write hits between tap and trace as rst_n falls, not a full log", s,
+                         outstanding));
+      end
+      while (!core_closed)
+        @(negedge clk);
+      withdraw_offers();
+      write_pct = 50;
+      sticky_pct = 50;
+      wait_cycles($urandom_range(40, 20));
+      core_reset_rise();
+      wait_ready();
     endtask
 
     // REGISTER PORT RESET
@@ -2360,6 +2404,22 @@ module wpf_top_tb;
       return make_addr(8'h60, page_on_bank(8'h60, 2 * (p % 4), $urandom_range(31)), 16'(n));
     endfunction
 
+    // every event of slice s on memory 0x70 + s is a write hit
+    task write_hit_setup();
+      int m;
+      for (int s = 0; s < SLICES; s++) begin
+        m = 8'h70 + s;
+        traffic_memory[s].delete();
+        traffic_memory[s].push_back(m);
+        for (int b = 0; b < BANKS; b++)
+          bitmap_want[s][b * 256 + m] = 32'hFFFF_FFFF;
+      end
+      flush_bitmap();
+      for (int s = 0; s < SLICES; s++)
+        set_entry(s, 0, make_addr(8'h70 + s, 0, 0), make_addr(8'h70 + s, 8'hFF, 16'hFFFF), 0, 0,
+                  CTRL_ENABLE | CTRL_WRITES);
+    endtask
+
     task test_credits();
       watchdog_cycles = 60000;
       init_run();
@@ -2375,7 +2435,6 @@ module wpf_top_tb;
       longint start_transfers[SLICES];
       longint start_records[SLICES];
       longint outstanding;
-      int m;
 
       // Short bursts from a full count of credits, each port on its own bank.
       // Memory 0x60 is not marked, so no event holds a log place for long.
@@ -2408,17 +2467,7 @@ module wpf_top_tb;
       // Write hits on every port. The trace saturates, the log FIFOs fill, and
       // credits are held. Transferred events that have not left as records
       // hold log places, and a slice has 66 of them.
-      for (int s = 0; s < SLICES; s++) begin
-        m = 8'h70 + s;
-        traffic_memory[s].delete();
-        traffic_memory[s].push_back(m);
-        for (int b = 0; b < BANKS; b++)
-          bitmap_want[s][b * 256 + m] = 32'hFFFF_FFFF;
-      end
-      flush_bitmap();
-      for (int s = 0; s < SLICES; s++)
-        set_entry(s, 0, make_addr(8'h70 + s, 0, 0), make_addr(8'h70 + s, 8'hFF, 16'hFFFF), 0, 0,
-                  CTRL_ENABLE | CTRL_WRITES);
+      write_hit_setup();
       count_every_hit();
       all_hits_lo = 0;
       all_hits_hi = 0;

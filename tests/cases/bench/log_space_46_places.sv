@@ -1,0 +1,107 @@
+// Log place count that starts with 18 spare places instead of 38, so a slice never holds a full log.
+module wpf_log_space (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] grant,
+  input  logic [3:0] unmarked,
+  input  logic [1:0] lane_free,
+  input  logic       popped,
+  output logic [3:0] tap_credit,
+  output logic       credit_held
+);
+
+  // Places: 64 in the FIFO and 2 in staging. The 28 credits of the four
+  // ports hold one each from reset.
+  localparam logic [6:0] SPARE_AT_RESET = 7'd18;
+
+  logic [6:0]      spare;      // less the credits returned at the last edge
+  logic [3:0][2:0] held;
+  logic [1:0]      start;      // port served first when places are short
+
+  // FREED PLACES
+  logic [3:0] freed;
+
+  assign freed = 4'(unmarked[0]) + 4'(unmarked[1]) + 4'(unmarked[2]) + 4'(unmarked[3])
+               + 4'(lane_free[0]) + 4'(lane_free[1]) + 4'(popped);
+
+  // AVAILABLE PLACES
+  // The credits returned at the last edge are taken off here, from their pin
+  // register, which keeps the place count off the late grant path.
+  logic [6:0] available;
+
+  assign available = spare - 7'(tap_credit[0]) - 7'(tap_credit[1]) - 7'(tap_credit[2]) - 7'(tap_credit[3]);
+
+  // CREDIT RETURN
+  // Every demand is met while four or more places are available. Otherwise
+  // demands are met in rotating port order up to the available count.
+  logic       plenty;
+  logic [3:0] waiting;
+  logic [3:0] demand;
+  logic [3:0] rationed;
+  logic [3:0] returned;
+
+  assign plenty = available >= 7'd4;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      waiting[port] = held[port] != 3'd0;
+    end
+  end
+
+  assign demand = grant | waiting;
+
+  always_comb begin
+    logic [1:0] ahead;
+    ahead = 2'd0;
+    rationed = 4'd0;
+    for (int offset = 0; offset < 4; offset++) begin
+      if (demand[2'(start + 2'(offset))]) begin
+        rationed[2'(start + 2'(offset))] = 3'(ahead) < 3'(available);
+        ahead = ahead + 2'd1;
+      end
+    end
+  end
+
+  assign returned = plenty ? demand : rationed;
+
+  // STATE
+  logic [3:0][2:0] held_next;
+  logic [3:0]      still_held;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      case ({grant[port], returned[port]})
+        2'b10: held_next[port] = held[port] + 3'd1;
+        2'b01: held_next[port] = held[port] - 3'd1;
+        default: held_next[port] = held[port];
+      endcase
+      still_held[port] = held_next[port] != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare <= SPARE_AT_RESET;
+      held <= '0;
+      start <= 2'd0;
+      tap_credit <= 4'd0;
+      credit_held <= 1'b0;
+    end else begin
+      spare <= available + 7'(freed);
+      held <= held_next;
+      start <= start + 2'd1;
+      tap_credit <= returned;
+      credit_held <= |still_held;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (spare >= 7'(tap_credit[0]) + 7'(tap_credit[1]) + 7'(tap_credit[2]) + 7'(tap_credit[3])
+              && available + 7'(freed) <= 7'd66)
+        else $error("log place count out of range");
+    end
+  end
+
+endmodule
