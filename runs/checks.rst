@@ -41,6 +41,13 @@ parsed fails, as does one whose tool crashes or times out. Scratch files go to
    * - ``pin-order``
      - ``scripts/check_pin_order.py``
      - south-edge pins in the order of the interface document
+   * - ``check-scan-inputs``
+     - ``scripts/check_scan_inputs.py``
+     - core ``scan_in[0..9]`` reach only SI pins through buffers and
+       inverters, every such SE follows ``scan_en``, ``test_mode`` reaches
+       neither, and ``scan_out[0..9]`` come from chain-end scan flops through
+       buffers and inverters, at both levels of the final netlists; this is
+       the proof behind the functional false paths of the scan ports
 
 Results on the current design
 -----------------------------
@@ -87,6 +94,21 @@ That showed the session links, reads both SDCs and reports, but its figures
 
 Seen to fail
 ------------
+
+check-scan-inputs, on the 27 netlist pairs in ``tests/cases/scan_inputs/``
+(``make check-scan-inputs-cases``, also in CI): the good pair passes and
+each bad pair fails with its own message, among them a scan input into a
+logic gate or a D pin, an SE from a tie cell, a constant or a gate, an
+inverted slice ``scan_en``, ``test_mode`` shorted onto a scan net, a scan
+output from a gate, a tie, a plain flop or straight from ``scan_in``, and a
+chain tail that also feeds another SI::
+
+    ok    FAIL bad_si_gate_top.v good_slice.v
+    27 cases, 0 wrong
+
+On the scan-stage netlists of both levels (written from the scan databases
+with the slice estimate views) the proof passed, each scan input reaching
+one SI pin through 1 to 8 buffers.
 
 Each check was run once on a bad input. Inputs under ``tests/cases/`` are
 committed, the others are made by the command shown.
