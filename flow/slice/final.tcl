@@ -1,6 +1,13 @@
 source flow/common/open.tcl
 read_db build/wpf_slice/route.odb
 
+# FILL
+# Fillers go in after the detailed route, which is saved first, and each
+# threshold flavour needs fillers of its own implant.
+filler_placement [concat {*}[lmap flavour {R L SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
+check_placement
+global_connect
+
 # The DEF is written before any extraction, which would drop the router's
 # patches.
 write_db build/wpf_slice/final.odb.partial

@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] corners.tcl]
 set build $::env(TOP_BUILD)
 open_stage $build/route.odb
 
+# FILL
+# Fillers go in after the detailed route, which is saved first, and each
+# threshold flavour needs fillers of its own implant.
+filler_placement [concat {*}[lmap flavour {R L SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
+check_placement
+global_connect
+
 # The database and the DEF are written before extraction, which would drop the
 # router's patches.
 write_db $build/final.odb.partial

@@ -18,9 +18,4 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 # find nothing.
 check_antennas -report_file $reports/route_antennas.rpt
 
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-check_placement
-global_connect
-
 save_stage $build/route.odb
