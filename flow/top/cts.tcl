@@ -394,9 +394,11 @@ report_clock_latency -digits 1 > $reports/cts_latency.rpt
 report_stage cts_before_repair
 
 # REPAIR
-# Hold repair that runs out of buffers (RSZ-0060) leaves its misses to the
-# later stages and the reports, rather than stopping the stage.
-repair_design
+# No repair follows on global-route parasitics (see the global route stage),
+# so slew and capacitance keep 20% in hand for the routed wires. Hold repair
+# that runs out of buffers (RSZ-0060) leaves its misses to the reports,
+# rather than stopping the stage.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -hold_margin 10
 # The tap inputs need about 100 ps of hold each, because their delays count
 # from the mean arrival with early derates against registers clocked late.

@@ -35,30 +35,14 @@ set skip_clock [expr {$from eq "place" ? {-skip_large_fanout_nets 1000} : {}}]
 global_route -congestion_report_file $reports/${stage}_congestion.rpt -verbose {*}$skip_clock \
   -congestion_iterations 10 -allow_congestion
 
-estimate_parasitics -global_routing
-report_stage ${stage}_before_repair
-
-# REPAIR ON GLOBAL ROUTES
-# The repairs read the parasitics of the first route, and the top is then
-# routed once more from scratch, as the slice is. A pin_access run ahead of
-# the first route made repair_design crash in the router's dirty-net update
-# (grt addDirtyNet), so the router finds its own access points. Hold repair
-# that runs out of buffers leaves its misses for the report, not the stage.
-repair_design
-if {$from eq "place"} {
-  repair_timing -setup -repair_tns 100
-} else {
-  repair_timing -setup -repair_tns 100 -hold_margin 10
-  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
-    puts "hold repair stopped: $message"
-  }
-}
-detailed_placement -max_displacement {60 60}
+# REPAIR
+# Repairs on global-route parasitics stop OpenROAD 26Q2 at the top: with a
+# pin_access run ahead of the route, repair_design crashed in the router's
+# dirty-net update (grt addDirtyNet), and without it the same update had
+# made no progress after 25 minutes. The clock tree stage repairs with slew
+# and capacitance margins instead, and the route is judged here as it is.
 check_placement
 global_connect
-
-global_route -congestion_report_file $reports/${stage}_congestion_repaired.rpt -verbose {*}$skip_clock \
-  -congestion_iterations 10 -allow_congestion
 
 # REPORTS
 estimate_parasitics -global_routing
