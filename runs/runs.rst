@@ -103,3 +103,12 @@ Runs
      - 0
      - not run
      - 12,189 um2, 62%
+   * - top_cts_2
+     - wpf_top
+     - clock tree in a scratch folder, estimate slice views, hold repair with delay cells; global route stopped in repair
+     - -89.1 (-412.5 at global route before repair)
+     - -89.1
+     - +9.2
+     - 1,719 (first global route)
+     - not run
+     - 87,796 um2, 65%
