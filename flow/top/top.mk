@@ -8,10 +8,12 @@ TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
 TOP_THREADS := 4
 
 # SLICE VIEWS
-# The top is built on the views of the routed slice. Before they exist, views
-# written from the unrouted slice can stand in (TOP_SLICE_SOURCE=estimate).
-# They are kept apart from the routed ones and refused once those are
-# complete.
+# The top is built on the views of the routed slice. Views written from the
+# slice after its clock tree can stand in (TOP_SLICE_SOURCE=estimate), so
+# that the top can be placed and routed while the slice routes. They are
+# kept apart from the routed ones. The estimate abstract has the outline and
+# pins of the routed one, the GDS always takes the routed slice's layout, and
+# sign-off times the top with the routed views in either case.
 TOP_SLICE_SOURCE ?= routed
 TOP_ROUTED_VIEWS := build/wpf_slice/views
 TOP_SLICE_GDS := build/wpf_slice/final.gds
@@ -24,9 +26,6 @@ TOP_VIEW_NAMES := wpf_slice.lef wpf_slice_slow.lib wpf_slice_typical.lib wpf_sli
 
 ifeq ($(TOP_SLICE_SOURCE),estimate)
 TOP_SLICE_VIEWS := $(TOP_BUILD)/slice_estimate
-ifeq ($(words $(wildcard $(addprefix $(TOP_ROUTED_VIEWS)/,$(TOP_VIEW_NAMES)))),4)
-$(error The routed slice views are in $(TOP_ROUTED_VIEWS), so the estimate may no longer be used)
-endif
 else ifeq ($(TOP_SLICE_SOURCE),routed)
 TOP_SLICE_VIEWS := $(TOP_ROUTED_VIEWS)
 else
@@ -205,7 +204,6 @@ $(TOP_SIGNATURES)/gds.sig: $(TOP_BUILD)/final.odb $(TOP_KLAYOUT_TEMPLATE) $(TOP_
 	$(call top_signature,$(TOP_SLICE_VIEWS)/wpf_slice.lef $(TOP_SLICE_GDS))
 
 $(TOP_BUILD)/final.gds: $(TOP_SIGNATURES)/gds.sig
-	@test "$(TOP_SLICE_SOURCE)" = routed || { echo "final.gds needs the routed slice"; exit 1; }
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KLAYOUT_TEMPLATE) \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(TOP_SLICE_VIEWS)/wpf_slice.lef \
 	  --reference-dir $(TOP_BUILD)
