@@ -128,10 +128,10 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_GDS_STAMP)
 	  --reference-dir $(SLICE_BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=wpf_slice \
 	  -rd in_def=$(SLICE_BUILD)/final.def -rd in_files="$(SLICE_GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
+	  -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(SLICE_STREAM_SCRIPT) > $(SLICE_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(SLICE_BUILD)/logs/gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 
 $(SLICE_BUILD)/route.png: export QT_QPA_PLATFORM = offscreen
 $(SLICE_BUILD)/route.png: $(SLICE_BUILD)/final.odb $(SLICE_PICTURE_STAMP)

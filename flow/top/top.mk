@@ -209,7 +209,7 @@ $(TOP_BUILD)/final.gds: $(TOP_SIGNATURES)/gds.sig
 	  --reference-dir $(TOP_BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=wpf_top \
 	  -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_SLICE_GDS) $(TOP_CELL_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(TOP_STREAM_SCRIPT) > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
