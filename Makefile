@@ -35,7 +35,7 @@ early: slice-place top-synth
 # project's own checks. A level's verdict is in its log, and the run goes on
 # past a failing level so that every miss is known.
 top-signoff: top-final slice-signoff
-	-signoff run signoff/wpf_top.toml --out build/signoff/wpf_top -j 8 \
+	-signoff run signoff/wpf_top.toml --record --out build/signoff/wpf_top -j 8 \
 	  > build/wpf_top/logs/signoff.log 2>&1
 	@tail -n 3 build/wpf_top/logs/signoff.log
 

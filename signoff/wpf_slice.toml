@@ -21,6 +21,11 @@ name = "fakeram7_256x32"
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["hit_entry[3]", "hit_entry[7]"]
+reason = "hit_entry has four bits a lane for up to ten watch entries, and with the six built the top bit of each lane is always 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

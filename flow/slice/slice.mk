@@ -152,7 +152,7 @@ $(SLICE_VIEWS)/wpf_slice_%.lib: $(SLICE_VIEWS)/wpf_slice.spef $(SLICE_VIEWS_STAM
 
 # SIGN-OFF
 build/signoff/wpf_slice/report.json: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v $(SLICE_SIGNOFF_STAMP)
-	-signoff run signoff/wpf_slice.toml --out build/signoff/wpf_slice -j $(SLICE_THREADS) \
+	-signoff run signoff/wpf_slice.toml --record --out build/signoff/wpf_slice -j $(SLICE_THREADS) \
 	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
 

@@ -103,7 +103,11 @@ fence reset [list [list [expr {$spine_middle - 5.0}] [expr {$reset_y - 5.0}] \
   [expr {$spine_middle + 5.0}] [expr {$reset_y + 5.0}]]] u_reset
 
 # GLOBAL PLACEMENT
-global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# On the routed slice views the routability pass inflated the cells by 383%
+# and the placer diverged (GPL-0305). Inflation is capped at twice the cell
+# area, which left +16% and met setup at placement.
+global_placement -density 0.6 -timing_driven -routability_driven -routability_max_inflation_ratio 2 \
+  -pad_left 1 -pad_right 1
 
 # TRANSPORT REGISTERS
 # Each transport register is moved halfway along the run from the band
