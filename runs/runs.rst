@@ -112,3 +112,12 @@ Runs
      - 1,719 (first global route)
      - not run
      - 87,796 um2, 65%
+   * - slice_route_1
+     - wpf_slice
+     - detailed route, fill, GDS, views, sign-off run
+     - -58.4
+     - -5,853
+     - -11.6
+     - 0
+     - 0 router violations; sign-off DRC clean in 45 of 225 windows
+     - 12,189 um2, 61.8%
