@@ -37,3 +37,13 @@ set_input_delay {*}$outside -max 500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# REBUDGET
+# From the per-instance port slack of the flat top (func, slow and fast).
+# The log outputs kept at least 190 ps of flat setup slack in every
+# instance while the slice missed them by 29 ps, so the top gives the slice
+# 100 ps of them. The south slices see the clock about 50 ps after the top
+# registers, and time_in missed flat hold by up to 52.4 ps there (fast), so
+# the slice holds time_in for 60 ps more.
+set_output_delay {*}$outside -max 400 [get_ports {log_valid log_data[*]}]
+set_input_delay {*}$outside -min -60 [get_ports {time_in[*]}]

@@ -52,45 +52,38 @@ parsed fails, as does one whose tool crashes or times out. Scratch files go to
 Results on the current design
 -----------------------------
 
-``make own-checks`` on the databases present (slice scan-stitched, top
-placed, no routed level and no full sign-off run yet) gave 3 passed and 5
-failed:
+On the routed databases of slice_route_1 and top_route_1 and the sign-off
+runs of both (each check run on its own target):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - ``xcheck``
-     - pass, 456 core and 35 ``reg_clk`` samples, all known
+   * - ``check-scan-inputs``
+     - pass on both final netlists, each core scan input reaching one SI
+       pin and each scan output a chain-end scan flop
+   * - ``check-slvt``
+     - pass, 5.82% (slice), 5.62% (top), 5.79% (chip)
    * - ``check-channels``
-     - pass on ``build/wpf_top/place.odb``, both gaps 4.080 um
+     - pass, both gaps 4.080 um, orientations as planned
    * - ``pin-order``
      - pass, 2,977 pins in the stated order
-   * - ``check-slvt``
-     - fails, ``build/wpf_slice/final.odb`` is not built. On the placed slice
-       and the placed top it gives 4.93% (slice), 8.83% (top) and 5.33% (chip)
    * - ``check-ir-sum``
-     - fails, no full sign-off report of either level
-   * - ``flat-timing``, ``check-clock-levels``
-     - fail, no ``layout/final.v`` or parasitics under ``build/signoff/``
+     - fails, 6.47% on VDD and 6.54% on VSS against 2.5%
+   * - ``check-clock-levels``
+     - fails at slow (``u_slice0`` +54.6 ps, ``u_slice1`` -31.5,
+       ``u_slice2`` -33.7, ``u_slice3`` +32.2 against 41.7 ps), passes at
+       fast
+   * - ``flat-timing``
+     - fails, func setup -61.5 ps (slow), func hold -52.4 ps (fast), shift
+       hold -67.9 ps (slow); port slack in runs/port_budget_1.rst
    * - ``scan-shift``
-     - fails by default, no routed slice. On ``build/wpf_slice/scan.odb``
-       both slice chains pass (6,140 flops each, even inversions, 257
-       compares, no mismatch) in 12 minutes. With the top's chains 8 to 10
-       stitched (``flow/top/scan.tcl`` on the top placed with the slice
-       estimate views), all eleven chains passed with no mismatch in 31
-       minutes, and the bad input that leaves SE open on one flop of chain 9
-       failed with 179 mismatches. Both runs used the slice chains in their
-       earlier order by location. The slice alone in its order by clock
-       gate (163eb2b) also passed (two chains of 6,140 flops, 257 compares
-       each, no mismatch). The default target still fails until both
-       levels are routed
-
-Flat timing and the clock level check were run only on a scratch copy that
-leaves out the SPEF reads, on the synthesized top and the early slice netlist.
-That showed the session links, reads both SDCs and reports, but its figures
-(no tree, no parasitics) mean nothing. Neither has run on routed levels.
+     - the slice's two chains (6,140 flops each, 257 compares) pass on
+       the routed slice; the top's eleven chains were still shifting at the
+       end of the session, so the result is not known
+   * - ``xcheck``
+     - not run again this session; it last passed on the RTL of 41999aa
 
 Seen to fail
 ------------

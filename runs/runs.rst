@@ -121,3 +121,12 @@ Runs
      - 0
      - 0 router violations; sign-off DRC clean in 45 of 225 windows
      - 12,189 um2, 61.8%
+   * - top_route_1
+     - wpf_top
+     - placement to GDS on the routed slice views, sign-off run
+     - -70.6
+     - -181.3
+     - -7.6 (func), -71.2 (shift)
+     - 0
+     - 0 router violations; sign-off DRC clean in 281 of 1,404 windows
+     - 88,742 um2 with slices, 66%

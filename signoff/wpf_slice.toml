@@ -33,7 +33,16 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # Slice budgets are the project's own: every pin has a flop behind it, so the
-# top takes 60% of the period for its wires and registers.
+# top takes 60% of the period for its wires and registers. The log outputs
+# leave the top 48% after the rebudget (runs/port_budget_1.rst), and the first
+# entry that matches binds.
+[[timing.port]]
+name = ["log_valid", "log_data*"]
+modes = ["func"]
+output_pct = [0, 48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]

@@ -810,3 +810,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset enters its two-flop synchronizer at the top"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_regport.u_reg_reset_sync.stage1"]
+modes = ["func"]
+reason = "the register port reset enters its two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regport.u_reg_reset_sync.q"]
+modes = ["func"]
+reason = "the synchronized register port reset also clears the core side of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.core_ack", "u_regport.request_q"]
+reason = "request and acknowledge of the register port handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.rdata_hold", "u_regport.we_q", "u_regport.wdata_q", "u_regport.addr_q"]
+reason = "address, data and write flag are held until the synchronized request or acknowledge has been seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan inputs are held by the tester outside shift, and reach only scan flop SI pins, which functional mode does not select"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.hit_entry"]
+to = ["u_sequencer.collected"]
+reason = "hit_entry[3] and hit_entry[7] of every slice are constant 0 with six watch entries, so their pins have no clock arc"

@@ -8,64 +8,85 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_slice placed (run slice_place_1)](runs/slice_place_1.png)
+![wpf_top routed with its four slices (run top_route_1)](runs/top_route_1.png)
 
-The picture shows `wpf_slice` after global placement (run slice_place_1): the
-eight bitmap banks along the north edge, the four log macros in the south-west
-corner and the spine-edge pins on the east side.
+The picture shows `wpf_top` after detailed route (run top_route_1): the four
+slices in the arms, the spine between the pairs, and the south band under
+them with the tap pins along the south edge.
 
 ## Targets and results
 
-Figures come from the runs named in each row, recorded in runs/. The RTL and
-bench are those of commit a120864 (the RTL last changed at 41999aa); the flow
-figures come from the runs made on the trees of commits 895f23e and a5fca1a. Nothing is
-signed off yet: no level has given SIGNOFF PASS, and no level is routed.
+Figures come from the runs named in each row, recorded in runs/. The RTL is
+that of commit 41999aa and the bench that of 0c2b8ff. The routed slice comes
+from the flow at commit 3c51c38 and the routed top from f16eb0b; later
+commits change constraints, sign-off settings and records only, and the
+slice's rebudgeted constraints (port_budget_1) have not yet been built.
+Nothing is signed off: both levels give SIGNOFF FAIL, with every miss listed
+in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.21 | bench `workload` in CI |
 | tap to trigger, no bank contention | at most 10 cycles | 10 | bench `latency` |
 | marked burst latency | reported only | 14 cycles | bench `latency` |
-| mutants killed | sign-off limit | 29 of 30 | `signoff --only mutants` in CI |
+| mutants killed, top | sign-off limit | 29 of 30, control 18 of 20 (survivors argued in mutants_1) | `signoff --only mutants` in CI |
 | line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` in CI |
-| slice cells | about 25,000 | 37,536 (6 watch entries, flat synthesis) | slice_place_1 |
-| slice utilization | 53% | 52.1% placed, 61% after scan, tree and hold repair | slice_place_1, slice_cts_3 |
-| slice setup, SS | met | -16.4 ps placed; -29.4 ps at global route after repair | slice_place_1, slice_groute_3 |
-| slice hold, FF | met | -6.3 ps at global route after repair | slice_groute_3 |
-| slice global route | no overflow | 0 after repair | slice_groute_3 |
-| top setup, SS | met | -22.1 ps at global route before repair (estimate slice views) | top_place_2 |
-| top setup and hold after its tree | met | -277.4 ps (scan input of a slice in func mode), hold -26.0 ps | top_cts_1 |
-| port registers about the mean arrival | sign-off window | -40.8 to +61.2 ps | top_cts_1 |
-| channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_place_1 |
-| SLVT share | at most 32% of cells | 4.9% slice, 8.8% top, 5.3% chip (placed) | `make check-slvt` |
-| south-edge pin order | interface document | 2,977 pins in order | `make pin-order` on top_place_1 |
-| scan shift, all 11 chains | every chain flushes | no mismatch on the stitched slice and top | `scripts/scan_shift/run.py` |
-| static IR drop, sum of levels | 2.5% per rail | not measured | none |
-| routing, DRC, LVS, GDS | clean | not reached at either level | none |
-| flat timing, both levels and modes | met | not run | none |
+| slice cells | about 25,000 | 37,536 synthesized (6 watch entries), 46,680 placed | slice_route_1 |
+| slice utilization | 53% | 52.1% placed, 61.8% routed | slice_place_1, slice_route_1 |
+| slice setup, SS | met | -58.4 ps on 426 endpoints | slice_route_1 |
+| slice hold, FF | met | -11.6 ps on 13 endpoints | slice_route_1 |
+| slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice_route_1 |
+| slice static IR drop | 0.5% | 1.73% VDD, 1.54% VSS | slice_route_1 |
+| top setup, SS | met | -70.6 ps on 9 endpoints (transport to slice pins) | top_route_1 |
+| top hold, FF and shift | met | -7.6 ps func, -71.2 ps shift (scan_in[9]) | top_route_1 |
+| top routing, DRC | clean | 0 router violations, DRC passes | top_route_1 |
+| top LVS | clean | 4 shorts between constant slice outputs, 1,040 n-wells without tap | top_route_1 |
+| port registers about the mean arrival | sign-off window | within it at both levels but one slice log register (66.9 ps) | slice_route_1, top_route_1 |
+| top static IR drop | 2% | 4.75% VDD, 5.0% VSS | top_route_1 |
+| static IR drop, sum of levels | 2.5% per rail | 6.47% VDD, 6.54% VSS | `make check-ir-sum` |
+| flat timing, both levels and modes | met | func setup -61.5 ps, hold -52.4 ps (fast); shift hold -67.9 ps | port_budget_1 |
+| slice insertion delay against the top | within 41.7 ps | u_slice0 +54.6 ps at SS, all within at FF | `make check-clock-levels` |
+| channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_route_1 |
+| SLVT share | at most 32% of cells | 5.8% slice, 5.6% top, 5.8% chip (routed) | `make check-slvt` |
+| south-edge pin order | interface document | 2,977 pins in order | `make pin-order` on top_route_1 |
+| scan port false paths | proved | proof passes on the final netlists | `make check-scan-inputs` |
+| scan shift, all 11 chains | every chain flushes | see runs/checks.rst | `make scan-shift` |
 
 ## What is closed and what is open
+
+RTL freeze: the RTL is frozen at commit 41999aa. From there on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 Closed:
 
 - specification, interface, design review table and reference model
 - full-size RTL of both levels, with the bench passing all eight runs, and
   mutants and coverage in CI
-- both levels placed at full size on the designed floorplan
-- scan chains stitched at both levels and shifted in simulation
-- the slice clock tree, and the top's tap transport timing at global route
+- both levels routed to 0 violations and streamed to GDS, the top with the
+  routed slice GDS in its four places
+- `signoff run` of every check at both levels: at the slice DRC, LVS,
+  equivalence, crossings, the gate-level bench and routing pass, at the top
+  DRC, equivalence, routing, port skew and the bench pass
+- flat timing at both corners and modes, the per-instance port slack and
+  the one rebudget of the slice constraint set (port_budget_1)
+- scan chains stitched at both levels by clock leaf or gate, and the
+  functional false paths of the scan ports proved on the final netlists
 
 Open (each stands in `signoff/pending`):
 
-- slice detailed route, GDS and hand-off views from a routed slice
-- top: repair after global route stops OpenROAD, its clock tree stage stops
-  at the hold buffer limit, and the functional timing of the slice scan
-  inputs needs a decision in the constraints
-- the full `signoff run` of both levels (`make signoff`), flat timing with
-  extracted parasitics, the per-instance port slack and the one rebudget of
-  the slice constraint set, and the sum of the two IR drops
-- RTL freeze is not declared, because the top's timing after its tree is
-  not known yet
+- setup and hold at both levels; the slice ECO stage (`flow/slice/eco.tcl`)
+  met both on the routed parasitics in a scratch run and is not yet in
+  `make`
+- slew at both levels, clock pin slew, and one slice port register
+- static IR drop at both levels, and their sum
+- top LVS: the slice drives its two constant entry bits from one tie net,
+  and n-wells near the slice edges reach no tap
+- top gate-level bench: the slice assertions fire before the first reset
+  when the slice reset comes from a top flop with a random start value
+- top crossings entries written, not yet run again; the levels check waits
+  for a slice that passes
+- the slice's insertion delay against the top's at the slow corner
 
 ## Building
 
