@@ -46,14 +46,19 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-puts "nets to route again: [dict size $touched]"
-foreach net [dict values $touched] {
+puts "nets changed by the repair: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# With only the changed nets' wires removed, the detailed route stopped on
+# broken connectivity in about 4,000 nets. Every signal wire is removed
+# instead, and the nets are routed again from the updated guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
