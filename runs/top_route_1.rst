@@ -111,4 +111,16 @@ sequencer (``stage_slices``), at up to -129.4 ps, which the tree stage had
 met at placement parasitics. The gated branches are timed late once routed,
 and they are the first item for an ECO at the top.
 
+Sign-off
+--------
+
+``signoff run`` of every check gave ``SIGNOFF FAIL``: DRC (281 of 1,404
+windows), routing, equivalence, the RTL bench, coverage, mutants, port skew,
+SDC and the grid pass. Setup, hold, slew, clock pin slew on one register,
+LVS, IR drop, the gate-level bench, crossings and the levels check missed.
+The crossings of the resets, the register-port handshake and the static
+scan and constant inputs were then written as ``[[crossing]]`` entries, and
+a run of that check alone passed (the static ones are taken on their reason,
+not verified).
+
 Not run: an ECO of the top.

@@ -84,8 +84,7 @@ Open (each stands in `signoff/pending`):
   and n-wells near the slice edges reach no tap
 - top gate-level bench: the slice assertions fire before the first reset
   when the slice reset comes from a top flop with a random start value
-- top crossings entries written, not yet run again; the levels check waits
-  for a slice that passes
+- the top's levels check waits for a slice that passes
 - the slice's insertion delay against the top's at the slow corner
 
 ## Building
