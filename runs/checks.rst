@@ -79,9 +79,10 @@ runs of both (each check run on its own target):
      - fails, func setup -61.5 ps (slow), func hold -52.4 ps (fast), shift
        hold -67.9 ps (slow); port slack in runs/port_budget_1.rst
    * - ``scan-shift``
-     - the slice's two chains (6,140 flops each, 257 compares) pass on
-       the routed slice; the top's eleven chains were still shifting at the
-       end of the session, so the result is not known
+     - pass on the routed netlists: the slice's two chains (6,140 flops
+       each, 257 compares), then all eleven chains of the top with the slice
+       netlist in place (chains 0 to 7 of 6,140 flops, 8 and 9 of 3,324 and
+       3,323, 10 of 81), no mismatch, in about 50 minutes
    * - ``xcheck``
      - not run again this session; it last passed on the RTL of 41999aa
 

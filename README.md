@@ -50,7 +50,7 @@ in `signoff/pending`.
 | SLVT share | at most 32% of cells | 5.8% slice, 5.6% top, 5.8% chip (routed) | `make check-slvt` |
 | south-edge pin order | interface document | 2,977 pins in order | `make pin-order` on top_route_1 |
 | scan port false paths | proved | proof passes on the final netlists | `make check-scan-inputs` |
-| scan shift, all 11 chains | every chain flushes | see runs/checks.rst | `make scan-shift` |
+| scan shift, all 11 chains | every chain flushes | no mismatch on the routed netlists of both levels | `make scan-shift` |
 
 ## What is closed and what is open
 
