@@ -19,7 +19,8 @@ them with the tap pins along the south edge.
 Figures come from the runs named in each row, recorded in runs/. The RTL is
 that of commit 41999aa and the bench that of 0c2b8ff. The routed slice comes
 from the flow at commit 3c51c38 and the routed top from f16eb0b; later
-commits change constraints, sign-off settings and records only, and the
+commits change constraints, sign-off settings, records and the ECO script
+(not yet in `make`) only, and the
 slice's rebudgeted constraints (port_budget_1) have not yet been built.
 Nothing is signed off: both levels give SIGNOFF FAIL, with every miss listed
 in `signoff/pending`.
