@@ -103,8 +103,8 @@ new route. With only the wires of the changed nets removed, the detailed
 route stopped at its start with broken connectivity in 3,996 nets
 (``checkConnectivity break``). The stage now removes every signal wire and
 routes again from the updated guides. That run (8 threads) fell from 11,721
-violations at its third iteration to 2 by its 46th, and had not finished
-when the session ended. The stage is not yet part of ``make``, and the top
+violations at its third iteration to 2 by its 46th, and was stopped
+unfinished at its 48th. The stage is not yet part of ``make``, and the top
 was built on the views of the unrepaired slice.
 
 Not run: the ECO's route to the end, and sign-off on an ECO database.
