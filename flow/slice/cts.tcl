@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 source flow/slice/plan.tcl
 set sdc constraints/wpf_slice_func.sdc
 open_stage build/wpf_slice/scan.odb $sdc
+source flow/slice/clock_ports.tcl
 
 set block [ord::get_db_block]
 set reports build/wpf_slice/reports
@@ -23,7 +24,12 @@ foreach iterm $macro_clocks {
 puts "macro clock pins taken off: [llength $macro_clocks]"
 
 # CLOCK TREE
+# Clusters of at most 12 registers within 30 um: with the builder's own
+# choice (10 within 50 um, or by the buffers' load limit behind the clock
+# gates) 16 clock pins of a log staging slot saw 69.8 ps of slew at TT
+# against 60 (run slice_route_1).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -root_buf BUFx12_ASAP7_75t_L -distance_between_buffers 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -41,17 +47,6 @@ proc ungated {net} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} { return 0 }
   }
-}
-
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
 }
 
 # Each macro is hung on a net three levels above the register leaves. From
@@ -130,8 +125,96 @@ foreach iterm $macro_clocks {
 }
 puts "mean register arrival: slow [format %.1f [mean_clock_arrival clk slow]] fast [format %.1f [mean_clock_arrival clk fast]]"
 
+# GATED AND FREE BRANCHES
+# The builder takes the clock gates as sinks of the clk tree and balances the
+# subtree of the free registers against them with delay buffers at its root.
+# In the first build that left the free registers 87 ps after the gated ones
+# (run slice_route_1, the worst setup path). The delay buffers ahead of the
+# free subtree are taken out one at a time while that brings the two means
+# closer.
+proc branch_means {block} {
+  set free {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set at [arrival [clock_pin $inst] slow]
+    if {$at eq ""} continue
+    if {[clock_root $net] eq "clk"} { lappend free $at } else { lappend gated $at }
+  }
+  set mean_free [expr {[tcl::mathop::+ {*}$free] / max(1, [llength $free])}]
+  set mean_gated [expr {[tcl::mathop::+ {*}$gated] / max(1, [llength $gated])}]
+  list $mean_free $mean_gated [llength $free] [llength $gated]
+}
+
+proc remove_clock_buffer {block inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$out_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  return $loads
+}
+
+set free_flop ""
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [[$inst findITerm CLK] getNet]] eq "clk"} {
+    set free_flop $inst
+    break
+  }
+}
+set delay_buffers {}
+if {$free_flop ne ""} {
+  set net [[$free_flop findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    if {[string match delaybuf* [$driver getName]]} { lappend delay_buffers $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+lassign [branch_means $block] mean_free mean_gated free_count gated_count
+puts "free registers $free_count at [format %.1f $mean_free] ps, gated $gated_count at [format %.1f $mean_gated] ps, delay buffers ahead of the free subtree: [llength $delay_buffers]"
+foreach buffer [lreverse $delay_buffers] {
+  set gap [expr {abs($mean_free - $mean_gated)}]
+  set name [$buffer getName]
+  set master [[$buffer getMaster] getName]
+  set in_net [[$buffer findITerm A] getNet]
+  set location [$buffer getLocation]
+  set loads [remove_clock_buffer $block $buffer]
+  estimate_parasitics -placement
+  lassign [branch_means $block] new_free new_gated
+  if {abs($new_free - $new_gated) >= $gap} {
+    # No gain: the buffer goes back where it was.
+    set again [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out_net [odb::dbNet_create $block ${name}_out]
+    $out_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    [$again findITerm A] connect $in_net
+    [$again findITerm Y] connect $out_net
+    $again setLocation {*}$location
+    $again setPlacementStatus PLACED
+    estimate_parasitics -placement
+    puts "delay buffer $name kept"
+    break
+  }
+  set mean_free $new_free
+  set mean_gated $new_gated
+  puts "delay buffer $name removed: free [format %.1f $mean_free] ps, gated [format %.1f $mean_gated] ps"
+}
+
+# PORT REGISTERS
+# Registers at the ports are brought within the window of the mean arrival.
+hang_port_registers $block 30.0
+
 # REPAIR
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 # Hold is repaired with 10 ps to spare, for the difference between the slice
 # alone and the slice in the flat top.

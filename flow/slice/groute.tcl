@@ -16,15 +16,26 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage groute_before_repair
 
+# PORT REGISTERS
+# Routed clock wires move the arrivals from the tree stage's estimate: the
+# first build had one log output register 66.9 ps before the mean at
+# sign-off (run slice_route_1). The port registers are checked again on the
+# global routes, and the second route below takes any changed clock net.
+source flow/slice/clock_ports.tcl
+hang_port_registers [ord::get_db_block] 30.0
+
 # REPAIR ON GLOBAL ROUTES
 # The repairs read the parasitics of the first global route, and the design
 # is then routed globally once more from scratch. An incremental route after
 # each repair ran for over an hour here without ending, while a full one
 # takes about 25 minutes. Repeaters on the long log wires can land over the
 # bank row, farther from a free site than legalization looks by default.
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Margins: from the global route to sign-off on the routed parasitics the
+# first build lost 29 ps of setup and 5 ps of hold, and 168 pins went over
+# the slew limit (run slice_route_1).
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement -max_displacement {60 60}
 check_placement
 

@@ -23,10 +23,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRID
 # The macros bring their supplies out as M4 bars across their width, which the
 # M5 straps above them pick up. The rails stop at the same halo as the rows.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells [list $bank_master $log_master] \
+define_pdn_grid -name banks -voltage_domains CORE -macro \
+  -cells [list $bank_master] \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# The log macros draw 7.6 mW each on 8.4 by 28 um, over twice the density of
+# a bank. With only the core straps (one pair a macro at 5.4 um) over their
+# M4 bars the first build dropped 1.73% there against 0.5% (run
+# slice_route_1), so they get M5 straps of their own every 1.08 um, tied to
+# the M6 straps above.
+define_pdn_grid -name logs -voltage_domains CORE -macro \
+  -cells [list $log_master] \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid logs -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid logs -layers {M4 M5}
+add_pdn_connect -grid logs -layers {M5 M6}
 
 pdngen
 

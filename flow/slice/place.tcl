@@ -12,6 +12,39 @@ file mkdir $reports
 remove_buffers
 buffer_ports -inputs -outputs
 
+# CONSTANT OUTPUTS
+# buffer_ports leaves out ports driven by a tie cell, and synthesis gives all
+# the constant ports of one value a single tie net. At the top, each port of
+# such a net joins a different net, so each constant output port is given a
+# tie cell and a net of its own.
+set block [ord::get_db_block]
+set split 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie $iterm
+    }
+  }
+  if {$tie eq "" || ([llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1)} continue
+  set master [[$tie getInst] getMaster]
+  set name [$bterm getName]
+  set cell [odb::dbInst_create $block $master tie_[incr split]]
+  set own [odb::dbNet_create $block ${name}_tie]
+  $bterm disconnect
+  $bterm connect $own
+  [$cell findITerm [[$tie getMTerm] getName]] connect $own
+}
+puts "constant output ports given a tie cell of their own: $split"
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 1} {
+    error "net [$net getName] still joins [llength [$net getBTerms]] ports"
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

@@ -139,7 +139,17 @@ foreach index {0 1} order $chains {
     puts $chain_file "$index [$flop getName]"
   }
 
+  # The RTL ties scan_out low, and placement gave each constant port a tie
+  # cell of its own. That cell goes with the port's old net.
+  set old_net [$out_port getNet]
   $out_port disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set drivers [$old_net getITerms]
+    if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [[lindex $drivers 0] getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
   set out_net [odb::dbNet_create $block scan_out_net_$index]
   $out_port connect $out_net
   set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]

@@ -96,8 +96,16 @@ module wpf_log_space (
   end
 
   // CHECKS
+  // The checks hold from the first reset on. Before it the registers hold
+  // their start state, and the reset itself may come from a register that
+  // starts inactive. The variable exists for the checks alone.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (spare >= 7'(tap_credit[0]) + 7'(tap_credit[1]) + 7'(tap_credit[2]) + 7'(tap_credit[3])
               && available + 7'(freed) <= 7'd66)
         else $error("log place count out of range");

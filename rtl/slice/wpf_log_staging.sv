@@ -156,8 +156,16 @@ module wpf_log_staging (
                         2'b00, record_port, timestamp};
 
   // CHECKS
+  // The checks hold from the first reset on. Before it the registers hold
+  // their start state, and the reset itself may come from a register that
+  // starts inactive. The variable exists for the checks alone.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((2'(lane_records[0]) + 2'(lane_records[1])) <= (2'(free[0]) + 2'(free[1])))
         else $error("log staging overflow");
     end

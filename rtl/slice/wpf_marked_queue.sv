@@ -258,8 +258,16 @@ module wpf_marked_queue (
   end
 
   // CHECKS
+  // The checks hold from the first reset on. Before it the registers hold
+  // their start state, and the reset itself may come from a register that
+  // starts inactive. The variable exists for the checks alone.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (5'(count) + 5'(arriving) <= 5'(DEPTH))
         else $error("marked queue overflow");
     end

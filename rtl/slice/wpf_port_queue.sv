@@ -193,8 +193,16 @@ module wpf_port_queue (
   assign granted_prior = read_bypass ? input_prior : stored_prior;
 
   // CHECKS
+  // The checks hold from the first reset on. Before it the registers hold
+  // their start state, and the reset itself may come from a register that
+  // starts inactive. The variable exists for the checks alone.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(input_valid && count == 3'(DEPTH)))
         else $error("port queue overflow");
     end
