@@ -212,6 +212,7 @@ foreach buffer [lreverse $delay_buffers] {
 # PORT REGISTERS
 # Registers at the ports are brought within the window of the mean arrival.
 hang_port_registers $block 30.0
+estimate_parasitics -placement
 
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 10

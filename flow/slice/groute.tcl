@@ -16,14 +16,6 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage groute_before_repair
 
-# PORT REGISTERS
-# Routed clock wires move the arrivals from the tree stage's estimate: the
-# first build had one log output register 66.9 ps before the mean at
-# sign-off (run slice_route_1). The port registers are checked again on the
-# global routes, and the second route below takes any changed clock net.
-source flow/slice/clock_ports.tcl
-hang_port_registers [ord::get_db_block] 30.0
-
 # REPAIR ON GLOBAL ROUTES
 # The repairs read the parasitics of the first global route, and the design
 # is then routed globally once more from scratch. An incremental route after
@@ -38,6 +30,14 @@ repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement -max_displacement {60 60}
 check_placement
+
+# PORT REGISTERS
+# Routed clock wires move the arrivals from the tree stage's estimate: the
+# first build had one log output register 66.9 ps before the mean at
+# sign-off (run slice_route_1). The port registers are checked again on the
+# global routes, and the second route below takes any changed clock net.
+source flow/slice/clock_ports.tcl
+hang_port_registers [ord::get_db_block] 30.0
 
 # The repairs add cells at the south end of the pin edge and at the bank
 # corner, and at 25% the second route ended there with 119 overflow. The
