@@ -4,8 +4,9 @@ CHECK_SCAN_SLICE ?= $(firstword $(wildcard build/wpf_slice/final.odb build/wpf_s
 CHECK_SCAN_TOP ?= build/wpf_top/final.odb
 CHECK_SCAN_INPUTS_TOP ?= build/wpf_top/final.v
 CHECK_SCAN_INPUTS_SLICE ?= build/wpf_slice/final.v
+CHECK_TOP_GDS ?= build/wpf_top/final.gds
 FLAT_CORNERS ?= slow fast
-OWN_CHECKS := xcheck check-slvt check-channels check-ir-sum check-clock-levels flat-timing scan-shift pin-order check-scan-inputs
+OWN_CHECKS := xcheck check-slvt check-channels check-ir-sum check-clock-levels flat-timing scan-shift pin-order check-scan-inputs check-wells
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -25,6 +26,15 @@ check-ir-sum:
 
 pin-order:
 	python3 scripts/check_pin_order.py $(CHECK_TOP_DB)
+
+# Sign-off's well check at the top counts the n-wells inside the slice but
+# not the slice's taps. This one counts the taps at every depth.
+check-wells:
+	klayout -b -r scripts/check_wells.py -rd gds=$(CHECK_TOP_GDS)
+
+.PHONY: check-wells-cases
+check-wells-cases:
+	tests/cases/wells/run.sh
 
 # FLAT TIMING
 # One sta session for each corner and mode, since a session holds one corner.

@@ -29,6 +29,7 @@ function_group() {
   step "bench wpf_slice" signoff_step signoff/wpf_slice.toml --only lock,design,bench -j 4 --out build/signoff/ci_slice_bench
   step "bench and mutants wpf_top" signoff_step signoff/wpf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_bench
   step "scan input proof cases" make check-scan-inputs-cases
+  step "well check cases" make check-wells-cases
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT, on 8 cores

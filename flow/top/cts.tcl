@@ -270,24 +270,6 @@ foreach net [$block getNets] {
   lappend taps [list $net $time {*}[centre [[$driver getInst] getBBox]]]
 }
 
-# Best tap for a slice pin, with the buffer and its wire taken as a fixed
-# delay plus a delay per um of distance
-proc best_tap {pin_x pin_y fixed per_um} {
-  global taps target
-  set best ""
-  set score 1e30
-  foreach tap $taps {
-    lassign $tap net time x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set cost [expr {abs($time + $fixed + $per_um * $distance - $target) + 0.02 * $distance}]
-    if {$cost < $score} {
-      set score $cost
-      set best [list {*}$tap $distance]
-    }
-  }
-  return $best
-}
-
 proc hang {buffer tap} {
   lassign $tap net time x y
   set input [$buffer findITerm A]
@@ -297,57 +279,55 @@ proc hang {buffer tap} {
   $buffer setPlacementStatus PLACED
 }
 
-# The first choice takes the buffer and its wire as 20 ps and 0.1 ps/um. The
-# second scales that by what the first one measured.
+# Each slice pin tries the taps that a model of the buffer and its wire (20 ps
+# and 0.1 ps/um) ranks best within 100 um, and keeps the one whose measured
+# arrival lands nearest the target. With the model's first and second choice
+# alone, run top_route_1 took the register tree's root 150 um away for the
+# south slices, whose registers then saw the clock 50 ps after the top's.
+proc candidate_taps {pin_x pin_y count} {
+  global taps target
+  set scored {}
+  foreach tap $taps {
+    lassign $tap net time x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$distance > 100.0} continue
+    set cost [expr {abs($time + 20.0 + 0.1 * $distance - $target)}]
+    lappend scored [list $cost [list {*}$tap $distance]]
+  }
+  return [lrange [lmap entry [lsort -real -index 0 $scored] {lindex $entry 1}] 0 [expr {$count - 1}]]
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
-set hung {}
 foreach iterm $slice_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set tap [best_tap $pin_x $pin_y 20.0 0.1]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_slice_[incr index]]
   set output [odb::dbNet_create $block [$buffer getName]_clk]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  hang $buffer $tap
-  lappend hung [list $iterm $buffer $tap]
-}
-detailed_placement
-estimate_parasitics -placement
-
-set second {}
-foreach entry $hung {
-  lassign $entry iterm buffer tap
-  lassign $tap net time x y distance
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set measured [expr {[arrival [get_pins $name] slow] - $time}]
-  set scale [expr {$measured / (20.0 + 0.1 * $distance)}]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set next [best_tap $pin_x $pin_y [expr {20.0 * $scale}] [expr {0.1 * $scale}]]
-  puts [format "%s: tap %s at %.1f ps gave %.1f ps at the pin, next %s at %.1f ps" $name \
-    [$net getName] $time [expr {$time + $measured}] [[lindex $next 0] getName] [lindex $next 1]]
-  hang $buffer $next
-  lappend second [list $iterm $buffer $next $tap [expr {$time + $measured}]]
-}
-detailed_placement
-estimate_parasitics -placement
-
-# The second choice is kept only where it lands nearer the target.
-set undone 0
-foreach entry $second {
-  lassign $entry iterm buffer next first first_arrival
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set arrival [arrival [get_pins $name] slow]
-  if {abs($arrival - $target) > abs($first_arrival - $target)} {
-    hang $buffer $first
-    incr undone
+  set best ""
+  set best_error 1e30
+  foreach tap [candidate_taps $pin_x $pin_y 8] {
+    hang $buffer $tap
+    estimate_parasitics -placement
+    set time [arrival [get_pins $name] slow]
+    lassign $tap net tap_time x y distance
+    puts [format "%s: tap %s at %.1f ps, %.1f um away, gives %.1f ps at the pin (target %.1f)" \
+      $name [$net getName] $tap_time $distance $time $target]
+    if {abs($time - $target) < $best_error} {
+      set best_error [expr {abs($time - $target)}]
+      set best $tap
+    }
   }
+  if {$best eq ""} {
+    error "no clock tap within 100 um of $name"
+  }
+  hang $buffer $best
 }
-if {$undone} {
-  detailed_placement
-  estimate_parasitics -placement
-}
+detailed_placement
+estimate_parasitics -placement
 
 foreach iterm $slice_clocks {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -399,15 +379,35 @@ report_stage cts_before_repair
 # that runs out of buffers (RSZ-0060) leaves its misses to the reports,
 # rather than stopping the stage.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -hold_margin 10
+# Setup keeps 40 ps in hand: from this stage to sign-off on the routed
+# parasitics run top_route_1 lost 71 ps on the transport-to-slice paths.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -hold_margin 10
 # The tap inputs need about 100 ps of hold each, because their delays count
 # from the mean arrival with early derates against registers clocked late.
 # The platform bars the HB delay cells with the other xp cells, and they are
 # freed for this repair, which takes far fewer of them than of buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+# The margin is 20 ps: with 10, run top_route_1 missed hold by 7.6 ps at FF
+# on 19 sequencer endpoints after routing.
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 40} message]} {
   puts "hold repair stopped: $message"
 }
+
+# SHIFT HOLD
+# In the main mode the core scan inputs are false paths, so the repair above
+# leaves their hold alone; in run top_route_1 scan_in[9] then missed shift
+# hold by 71 ps. Hold is repaired once more with scan_en high and those
+# paths timed, and the main mode's constraints are put back.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+unset_path_exceptions -from $core_scan_in
+set_case_analysis 1 [get_ports scan_en]
+report_worst_slack -min -digits 1
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
+  puts "shift hold repair stopped: $message"
+}
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -from $core_scan_in
 detailed_placement
 check_placement
 global_connect

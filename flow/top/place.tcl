@@ -102,6 +102,45 @@ set reset_y 100.0
 fence reset [list [list [expr {$spine_middle - 5.0}] [expr {$reset_y - 5.0}] \
   [expr {$spine_middle + 5.0}] [expr {$reset_y + 5.0}]]] u_reset
 
+# PORT BUFFERS
+# Sign-off wants a buffer between a port and any logic. Ports that meet
+# registers or slice pins only are left as they are; the others (the reset
+# synchronizer's tap_ready outputs, reg_ack, reg_rst_n and a few more in run
+# top_route_1) get a buffer of their own, started at the pin.
+proc meets_logic {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    if {[string match BUF* [$master getName]]} continue
+    return 1
+  }
+  return 0
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk reg_clk}} continue
+  if {![meets_logic $net]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_[incr port_buffers]]
+  set port_net [odb::dbNet_create $block [$buffer getName]_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer for [$bterm getName]"
+}
+puts "port buffers: $port_buffers"
+
 # GLOBAL PLACEMENT
 # On the routed slice views the routability pass inflated the cells by 383%
 # and the placer diverged (GPL-0305). Inflation is capped at twice the cell
@@ -233,8 +272,13 @@ foreach name [array names fence_prefixes] {
 detailed_placement
 
 # REPAIR
+# test_mode is held by case analysis, and repair_design leaves a constant net
+# alone: in run top_route_1 its port drove all its loads at 949 ps of slew.
+# It is freed for this repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION
