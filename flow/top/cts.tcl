@@ -251,23 +251,28 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - [dict get $slice_latency slow]}]
-puts [format "mean register arrival slow %.1f ps, slice pin target %.1f ps" $register_mean $target]
-
-set taps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+# Target arrival at the slice pins, and the nets of the register tree that a
+# slice can hang from, with their arrival and driver location
+proc update_taps {} {
+  global register_mean target taps slice_latency
+  set register_mean [mean_clock_arrival clk slow]
+  set target [expr {$register_mean - [dict get $slice_latency slow]}]
+  puts [format "mean register arrival slow %.1f ps, slice pin target %.1f ps" $register_mean $target]
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[string match clkbuf_slice_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    if {![ungated $net]} continue
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set time [arrival [get_pins $name] slow]
+    if {$time eq ""} continue
+    lappend taps [list $net $time {*}[centre [[$driver getInst] getBBox]]]
   }
-  if {$driver eq ""} continue
-  if {![ungated $net]} continue
-  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-  set time [arrival [get_pins $name] slow]
-  if {$time eq ""} continue
-  lappend taps [list $net $time {*}[centre [[$driver getInst] getBBox]]]
 }
 
 proc hang {buffer tap} {
@@ -297,34 +302,197 @@ proc candidate_taps {pin_x pin_y count} {
   return [lrange [lmap entry [lsort -real -index 0 $scored] {lindex $entry 1}] 0 [expr {$count - 1}]]
 }
 
+# Hangs every slice buffer on its best tap and returns the latest pin's
+# arrival past the target.
+proc hang_slices {} {
+  global slice_buffers target
+  set latest -1e30
+  foreach {iterm buffer} $slice_buffers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    clear_delays $buffer
+    set best ""
+    set best_error 1e30
+    foreach tap [candidate_taps $pin_x $pin_y 8] {
+      hang $buffer $tap
+      estimate_parasitics -placement
+      set time [arrival [get_pins $name] slow]
+      lassign $tap net tap_time x y distance
+      puts [format "%s: tap %s at %.1f ps, %.1f um away, gives %.1f ps at the pin (target %.1f)" \
+        $name [$net getName] $tap_time $distance $time $target]
+      if {abs($time - $target) < $best_error} {
+        set best_error [expr {abs($time - $target)}]
+        set best [list $tap $time]
+      }
+    }
+    if {$best eq ""} {
+      error "no clock tap within 100 um of $name"
+    }
+    lassign $best tap time
+    clear_delays $buffer
+    hang $buffer $tap
+    # A pin that every near tap leaves early gets delay buffers ahead of its
+    # own buffer, one at a time while each brings it nearer the target.
+    set delays 0
+    while {$time - $target < -10.0 && $delays < 8} {
+      add_delay $buffer
+      estimate_parasitics -placement
+      set next [arrival [get_pins $name] slow]
+      if {abs($next - $target) >= abs($time - $target)} {
+        remove_last_delay $buffer
+        break
+      }
+      set time $next
+      incr delays
+    }
+    puts [format "%s: hung on %s with %d delay buffers, %.1f ps at the pin, target %.1f ps" \
+      $name [[lindex $tap 0] getName] $delays $time $target]
+    set latest [expr {max($latest, $time - $target)}]
+  }
+  estimate_parasitics -placement
+  return $latest
+}
+
+# Delay buffers between a slice buffer and its tap
+set slice_delays [dict create]
+proc add_delay {buffer} {
+  global slice_delays
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set tap_net [$input getNet]
+  set count [expr {[dict exists $slice_delays [$buffer getName]] ? [llength [dict get $slice_delays [$buffer getName]]] : 0}]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [$buffer getName]_delay_$count]
+  set between [odb::dbNet_create $block [$delay getName]_clk]
+  $between setSigType CLOCK
+  $input disconnect
+  $input connect $between
+  [$delay findITerm A] connect $tap_net
+  [$delay findITerm Y] connect $between
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  dict lappend slice_delays [$buffer getName] $delay
+}
+
+proc remove_last_delay {buffer} {
+  global slice_delays
+  set delays [dict get $slice_delays [$buffer getName]]
+  set delay [lindex $delays end]
+  set tap_net [[$delay findITerm A] getNet]
+  set between [[$delay findITerm Y] getNet]
+  set input [$buffer findITerm A]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $between
+  $input connect $tap_net
+  dict set slice_delays [$buffer getName] [lrange $delays 0 end-1]
+}
+
+proc clear_delays {buffer} {
+  global slice_delays
+  while {[dict exists $slice_delays [$buffer getName]] && [llength [dict get $slice_delays [$buffer getName]]] > 0} {
+    remove_last_delay $buffer
+  }
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set slice_buffers {}
 set index 0
 foreach iterm $slice_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_slice_[incr index]]
   set output [odb::dbNet_create $block [$buffer getName]_clk]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  set best ""
-  set best_error 1e30
-  foreach tap [candidate_taps $pin_x $pin_y 8] {
-    hang $buffer $tap
-    estimate_parasitics -placement
-    set time [arrival [get_pins $name] slow]
-    lassign $tap net tap_time x y distance
-    puts [format "%s: tap %s at %.1f ps, %.1f um away, gives %.1f ps at the pin (target %.1f)" \
-      $name [$net getName] $tap_time $distance $time $target]
-    if {abs($time - $target) < $best_error} {
-      set best_error [expr {abs($time - $target)}]
-      set best $tap
+  lappend slice_buffers $iterm $buffer
+}
+update_taps
+set late [hang_slices]
+
+# REGISTER TREE DELAY
+# The clock port is on the north edge, and no tap within reach brings the
+# south slices' pins to the target: their nearest early tap is the root of
+# the register tree (clk_regs). Delay buffers between that root net and the
+# tree below it then move the top's registers, and with them the target,
+# later, until the latest slice is within 10 ps, while the root net keeps
+# its time. Clock gates fed from clk outside that tree get the same buffers
+# ahead of their clock pins, so that gated and free registers stay together.
+# The other slices take later taps in a second pass.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Whether a net hangs from the clk port through buffers alone, and whether
+# clk_regs lies on the way
+proc clock_path {net} {
+  set below 0
+  while {1} {
+    if {[$net getName] eq "clk_regs"} { set below 1 }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "clk"} { return [list 1 $below] }
+      }
+      return [list 0 $below]
     }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return [list 0 $below] }
+    set net [[$driver findITerm A] getNet]
   }
-  if {$best eq ""} {
-    error "no clock tap within 100 um of $name"
+}
+
+# Puts one delay buffer between a net and the given loads
+proc delay_loads {net loads name} {
+  set block [ord::get_db_block]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set between [odb::dbNet_create $block ${name}_clk]
+  $between setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $between
   }
-  hang $buffer $best
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $between
+  set driver [driver_of $net]
+  set anchor [expr {$driver ne "" ? $driver : [[lindex $loads 0] getInst]}]
+  $delay setLocation {*}[$anchor getLocation]
+  $delay setPlacementStatus PLACED
+  return $between
+}
+
+set gate_delays 0
+if {$late > 15.0} {
+  set root_net [$block findNet clk_regs]
+  if {$root_net eq "NULL"} {
+    error "the register tree has no root net clk_regs"
+  }
+  set gate_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    lassign [clock_path [$pin getNet]] from_clk below
+    if {$from_clk && !$below} { lappend gate_pins $pin }
+  }
+  set shift [expr {$late - 10.0}]
+  set start $register_mean
+  set added 0
+  set tree_net $root_net
+  while {$register_mean - $start < $shift && $added < 8} {
+    incr added
+    set loads [lmap iterm [$tree_net getITerms] {
+      expr {[$iterm isOutputSignal] || [string match clkbuf_slice_* [[$iterm getInst] getName]] ? [continue] : $iterm}
+    }]
+    set tree_net [delay_loads $tree_net $loads clkbuf_regs_delay_$added]
+    foreach pin $gate_pins {
+      delay_loads [$pin getNet] [list $pin] clkbuf_gate_delay_[incr gate_delays]
+    }
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk slow]
+    puts [format "register tree delay buffer %d: registers at %.1f ps" $added $register_mean]
+  }
+  puts "delay buffers below clk_regs: $added, ahead of [llength $gate_pins] clock gates each"
+  update_taps
+  set late [hang_slices]
 }
 detailed_placement
 estimate_parasitics -placement
