@@ -10,10 +10,12 @@ file mkdir $reports
 # GLOBAL ROUTE
 # Layers as set at the floorplan: signals on M2 to M6, the clock on M4 to M6.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# The second build routed at 25% first and ended with 176 overflow around the
+# marked lanes, where a few nets took detours of 500 ps, and repair then
+# chased them. Both routes keep 15%.
+set_global_routing_layer_adjustment M2-M6 0.15
 # The first route only gives the repairs their parasitics, and may end with
-# some overflow: the second build's ended with 176 (0.02% of the demand)
-# around the marked lanes, after the tree had added hold cells.
+# some overflow.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
