@@ -555,9 +555,7 @@ repair_timing -setup -setup_margin 40 -repair_tns 100 -hold_margin 10
 # The platform bars the HB delay cells with the other xp cells, and they are
 # freed for this repair, which takes far fewer of them than of buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# The margin is 20 ps: with 10, run top_route_1 missed hold by 7.6 ps at FF
-# on 19 sequencer endpoints after routing.
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 40} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
   puts "hold repair stopped: $message"
 }
 

@@ -104,14 +104,14 @@ fence reset [list [list [expr {$spine_middle - 5.0}] [expr {$reset_y - 5.0}] \
 
 # PORT BUFFERS
 # Sign-off wants a buffer between a port and any logic. Ports that meet
-# registers or slice pins only are left as they are; the others (the reset
+# registers, repeaters or slice pins only are left as they are; the others (the reset
 # synchronizer's tap_ready outputs, reg_ack, reg_rst_n and a few more in run
 # top_route_1) get a buffer of their own, started at the pin.
 proc meets_logic {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [$master isSequential]} continue
-    if {[string match BUF* [$master getName]]} continue
+    if {[string match {[BI][UN][FV]*} [$master getName]]} continue
     return 1
   }
   return 0
