@@ -30,10 +30,31 @@ report_stage groute_before_repair
 # Margins: from the global route to sign-off on the routed parasitics the
 # first build lost 29 ps of setup and 5 ps of hold, and 168 pins went over
 # the slew limit (run slice_route_1).
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+
+# Only new and resized cells are legalized. With every cell free, the second
+# build's placer moved all 52,634 cells (0.9 um on average, 9% more
+# wirelength), and the second route ended with 18,288 overflow.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "legalized with [llength $locked] cells locked"
 check_placement
 
 # PORT REGISTERS
