@@ -123,16 +123,20 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
   if {[$bterm getName] in {clk reg_clk}} continue
   if {![meets_logic $net]} continue
+  # The port keeps its net, which carries the port's name in the netlist,
+  # and the cells move to a new net behind the buffer.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_[incr port_buffers]]
-  set port_net [odb::dbNet_create $block [$buffer getName]_net]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner [odb::dbNet_create $block [$buffer getName]_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
