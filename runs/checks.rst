@@ -48,6 +48,11 @@ parsed fails, as does one whose tool crashes or times out. Scratch files go to
        neither, and ``scan_out[0..9]`` come from chain-end scan flops through
        buffers and inverters, at both levels of the final netlists; this is
        the proof behind the functional false paths of the scan ports
+   * - ``check-wells``
+     - ``scripts/check_wells.py`` (KLayout batch mode)
+     - every merged n-well of the top's GDS touches a tap cell at some
+       depth of the hierarchy; it stands in for sign-off's ``wells`` item
+       at the top, which counts the slices' n-wells but not their taps
 
 Results on the current design
 -----------------------------
@@ -104,6 +109,19 @@ chain tail that also feeds another SI::
 On the scan-stage netlists of both levels (written from the scan databases
 with the slice estimate views) the proof passed, each scan input reaching
 one SI pin through 1 to 8 buffers.
+
+check-wells, on the six layouts that ``tests/cases/wells/make_cases.py``
+writes (``make check-wells-cases``, also in CI): a well with a tap and a
+well tapped inside a placed block pass, and a well cut off from its tap, a
+layout with no tap cell, one with no n-well and a missing file fail::
+
+    case bad_gap.gds: FAIL as wanted
+    6 cases, 0 wrong
+
+On the top GDS of top_route_1 the check passed (1,698 merged n-wells,
+13,584 tap instances, none untapped), where sign-off's ``wells`` item
+reported 1,040 n-wells without tap. The same 1,040 wells, 260 in each
+slice, are the ones that touch no tap placed at the top level itself.
 
 Each check was run once on a bad input. Inputs under ``tests/cases/`` are
 committed, the others are made by the command shown.

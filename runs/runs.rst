@@ -130,3 +130,21 @@ Runs
      - 0
      - 0 router violations; sign-off DRC clean in 281 of 1,404 windows
      - 88,742 um2 with slices, 66%
+   * - slice_route_2
+     - wpf_slice
+     - second build from synthesis; stopped at the second global route (18,288 overflow after 7,951 hold cells); then rerun with a 10 ps hold margin, routed globally with 0 overflow
+     - -20.7 (global route, rerun)
+     - -54.5
+     - -13.9
+     - 18,288, then 0
+     - not run
+     - 12,036 um2, 61% (global route, rerun)
+   * - top_route_2
+     - wpf_top
+     - placement to GDS on estimate views of slice_route_2, streamed and signed off with slice_route_1; port buffer fault in the netlist
+     - -106.0
+     - -1,623
+     - -32.1
+     - 118
+     - 0 router violations; sign-off DRC clean in 281 of 1,404 windows
+     - 88,702 um2 with slices, 66%

@@ -16,14 +16,16 @@ them with the tap pins along the south edge.
 
 ## Targets and results
 
-Figures come from the runs named in each row, recorded in runs/. The RTL is
-that of commit 41999aa and the bench that of 0c2b8ff. The routed slice comes
-from the flow at commit 3c51c38 and the routed top from f16eb0b; later
-commits change constraints, sign-off settings, records and the ECO script
-(not yet in `make`) only, and the
-slice's rebudgeted constraints (port_budget_1) have not yet been built.
-Nothing is signed off: both levels give SIGNOFF FAIL, with every miss listed
-in `signoff/pending`.
+Figures come from the runs named in each row, recorded in runs/. The slice
+figures are those of slice_route_1 (RTL of 41999aa, flow of 3c51c38) and the
+top figures those of top_route_1 (flow of f16eb0b), the last builds that
+were consistent from RTL to sign-off. Later commits change the slice and top
+flows, add one RTL change (below) and an own well check. The second slice
+build (slice_route_2) did not reach detailed route, and the second top build
+(top_route_2) was routed on estimate views of that slice with a port-buffer
+fault in its netlist, so its sign-off run shows where the fixes stand but
+does not replace top_route_1's figures. Nothing is signed off: both levels
+give SIGNOFF FAIL, with every miss listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,14 +41,14 @@ in `signoff/pending`.
 | slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice_route_1 |
 | slice static IR drop | 0.5% | 1.73% VDD, 1.54% VSS | slice_route_1 |
 | top setup, SS | met | -70.6 ps on 9 endpoints (transport to slice pins) | top_route_1 |
-| top hold, FF and shift | met | -7.6 ps func, -71.2 ps shift (scan_in[9]) | top_route_1 |
+| top hold, FF and shift | met | -7.6 ps func, -71.2 ps shift (scan_in[9]); no shift miss from the scan inputs in top_route_2 | top_route_1, top_route_2 |
 | top routing, DRC | clean | 0 router violations, DRC passes | top_route_1 |
-| top LVS | clean | 4 shorts between constant slice outputs, 1,040 n-wells without tap | top_route_1 |
+| top LVS | clean | 4 shorts between constant slice outputs; sign-off's well item counts the slices' wells without their taps (1,040), the own well check finds none untapped | top_route_1, `make check-wells` |
 | port registers about the mean arrival | sign-off window | within it at both levels but one slice log register (66.9 ps) | slice_route_1, top_route_1 |
 | top static IR drop | 2% | 4.75% VDD, 5.0% VSS | top_route_1 |
 | static IR drop, sum of levels | 2.5% per rail | 6.47% VDD, 6.54% VSS | `make check-ir-sum` |
 | flat timing, both levels and modes | met | func setup -61.5 ps, hold -52.4 ps (fast); shift hold -67.9 ps | port_budget_1 |
-| slice insertion delay against the top | within 41.7 ps | u_slice0 +54.6 ps at SS, all within at FF | `make check-clock-levels` |
+| slice insertion delay against the top | within 41.7 ps | u_slice0 +54.6 ps at SS, all within at FF; in top_route_2's tree stage the four slice pins within 9.3 ps of their target | `make check-clock-levels`, top_route_2 |
 | channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_route_1 |
 | SLVT share | at most 32% of cells | 5.8% slice, 5.6% top, 5.8% chip (routed) | `make check-slvt` |
 | south-edge pin order | interface document | 2,977 pins in order | `make pin-order` on top_route_1 |
@@ -57,7 +59,10 @@ in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 41999aa. From there on, an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit.
+commit. One change followed, in 55ee16e: the slice's assertions wait for a
+first reset, because the top's gate-level bench failed on them at time 0 in
+top_route_1. On top_route_2's synthesized netlist that bench then passed all
+32 runs.
 
 Closed:
 
@@ -73,20 +78,37 @@ Closed:
   the one rebudget of the slice constraint set (port_budget_1)
 - scan chains stitched at both levels by clock leaf or gate, and the
   functional false paths of the scan ports proved on the final netlists
+- the top's n-wells: `make check-wells` finds every merged n-well of the top
+  GDS on a tap (1,698 wells, 13,584 taps), where sign-off's well item does
+  not count the slices' taps; that item stays open as a tool fault
 
 Open (each stands in `signoff/pending`):
 
-- setup and hold at both levels; the slice ECO stage (`flow/slice/eco.tcl`)
-  met both on the routed parasitics in a scratch run and is not yet in
-  `make`
+- the second slice build: its fixes (own tie cells for the constant
+  outputs, log macro straps, clock clusters, port registers, repair
+  margins) reached the global route, which overflowed after the hold
+  repair added 7,951 cells at a 20 ps margin (slice_route_2); the margin is
+  back to 10 ps and the build is not yet routed
+- the second top build: the port buffers moved each port off its named net,
+  which broke the netlist (structure, equivalence and the final gate-level
+  bench fail in top_route_2), fixed in 98dd346 and not yet rebuilt; two
+  more shorts there between top nets and slice pin nets are not yet
+  traced (the estimate abstract's obstructions, which stop about 2 um
+  short of the routed slice's metal at its north and south edges, are the
+  first suspect)
+- setup and hold at both levels; the slice ECO script (`flow/slice/eco.tcl`,
+  not in `make`) met both on the routed parasitics before rerouting, and
+  its reroute has not yet converged (a locked, touched-nets-only reroute
+  reached 1.9 million violations in its first iteration)
 - slew at both levels, clock pin slew, and one slice port register
-- static IR drop at both levels, and their sum
-- top LVS: the slice drives its two constant entry bits from one tie net,
-  and n-wells near the slice edges reach no tap
-- top gate-level bench: the slice assertions fire before the first reset
-  when the slice reset comes from a top flop with a random start value
+- static IR drop at both levels, and their sum; denser M7 straps at the top
+  cost the spine 6% of its vertical tracks and were taken back
+- top LVS: the slice drives its two constant entry bits from one tie net
+  (fixed in the slice flow, not yet routed), and the well item as a tool
+  fault
+- top gate-level bench on the final netlist (see the second top build)
 - the top's levels check waits for a slice that passes
-- the slice's insertion delay against the top's at the slow corner
+- the slice's insertion delay against the top's at the slow corner, flat
 
 ## Building
 
