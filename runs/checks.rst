@@ -79,6 +79,8 @@ runs of both (each check run on its own target):
    * - ``check-clock-levels``
      - fails at slow (``u_slice0`` +54.6 ps, ``u_slice1`` -31.5,
        ``u_slice2`` -33.7, ``u_slice3`` +32.2 against 41.7 ps), passes at
+       fast; on top_route_2 (with the slice of slice_route_1) it passes at
+       both, the slices +21.2 to +34.2 ps at slow and +4.9 to +16.8 ps at
        fast
    * - ``flat-timing``
      - fails, func setup -61.5 ps (slow), func hold -52.4 ps (fast), shift

@@ -191,5 +191,19 @@ figures come from a top repaired against the estimate views and timed with
 the routed ones, and from the faulty netlist, so they do not show yet
 whether the CTS setup margin helped.
 
+The flat clock check (``make check-clock-levels``, the top of this run
+with the slice netlist and parasitics of slice_route_1) passed at both
+corners::
+
+    u_slice2      12292     437.3     504.2     547.7         34.2
+    PASS: every slice mean within 41.7 ps of the top's at the slow corner
+    u_slice3      12292     272.8     314.3     351.6         16.8
+    PASS: every slice mean within 41.7 ps of the top's at the fast corner
+
+Flat timing (``make flat-timing``) failed on this top at its first
+session, func at slow, with a setup WNS of -1.1e39 ps from the port
+buffers' loops and a hold WNS of -59.2 ps. We stopped it there, since the
+loops make its figures meaningless.
+
 Not run: the IR drop and power (the workload fails on the final netlist),
-the flat timing of this top.
+flat timing at the other corners and in shift mode.

@@ -48,7 +48,7 @@ give SIGNOFF FAIL, with every miss listed in `signoff/pending`.
 | top static IR drop | 2% | 4.75% VDD, 5.0% VSS | top_route_1 |
 | static IR drop, sum of levels | 2.5% per rail | 6.47% VDD, 6.54% VSS | `make check-ir-sum` |
 | flat timing, both levels and modes | met | func setup -61.5 ps, hold -52.4 ps (fast); shift hold -67.9 ps | port_budget_1 |
-| slice insertion delay against the top | within 41.7 ps | u_slice0 +54.6 ps at SS, all within at FF; in top_route_2's tree stage the four slice pins within 9.3 ps of their target | `make check-clock-levels`, top_route_2 |
+| slice insertion delay against the top | within 41.7 ps | flat, +21.2 to +34.2 ps at SS and +4.9 to +16.8 ps at FF (top_route_2 with the slice of slice_route_1; u_slice0 was +54.6 ps in top_route_1) | `make check-clock-levels` |
 | channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_route_1 |
 | SLVT share | at most 32% of cells | 5.8% slice, 5.6% top, 5.8% chip (routed) | `make check-slvt` |
 | south-edge pin order | interface document | 2,977 pins in order | `make pin-order` on top_route_1 |
@@ -108,7 +108,6 @@ Open (each stands in `signoff/pending`):
   fault
 - top gate-level bench on the final netlist (see the second top build)
 - the top's levels check waits for a slice that passes
-- the slice's insertion delay against the top's at the slow corner, flat
 
 ## Building
 
