@@ -21,8 +21,9 @@ figures are those of slice_route_1 (RTL of 41999aa, flow of 3c51c38) and the
 top figures those of top_route_1 (flow of f16eb0b), the last builds that
 were consistent from RTL to sign-off. Later commits change the slice and top
 flows, add one RTL change (below) and an own well check. The second slice
-build (slice_route_2) did not reach detailed route, and the second top build
-(top_route_2) was routed on estimate views of that slice with a port-buffer
+build (slice_route_2, flow of c45926b) had reached detailed route but not
+its end when this was written, and the second top build (top_route_2, flow
+of b1a455f) was routed on estimate views of that slice with a port-buffer
 fault in its netlist, so its sign-off run shows where the fixes stand but
 does not replace top_route_1's figures. Nothing is signed off: both levels
 give SIGNOFF FAIL, with every miss listed in `signoff/pending`.
