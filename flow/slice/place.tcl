@@ -30,13 +30,22 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$tie eq "" || ([llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1)} continue
+  # The port keeps the net that carries its name, with a new tie cell on
+  # it, and the cells and other ports move to a net of their own.
   set master [[$tie getInst] getMaster]
   set name [$bterm getName]
   set cell [odb::dbInst_create $block $master tie_[incr split]]
-  set own [odb::dbNet_create $block ${name}_tie]
-  $bterm disconnect
-  $bterm connect $own
-  [$cell findITerm [[$tie getMTerm] getName]] connect $own
+  set rest [odb::dbNet_create $block ${name}_shared]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $rest
+  }
+  foreach other [$net getBTerms] {
+    if {$other eq $bterm} continue
+    $other disconnect
+    $other connect $rest
+  }
+  [$cell findITerm [[$tie getMTerm] getName]] connect $net
 }
 puts "constant output ports given a tie cell of their own: $split"
 foreach net [$block getNets] {
