@@ -132,13 +132,13 @@ Runs
      - 88,742 um2 with slices, 66%
    * - slice_route_2
      - wpf_slice
-     - second build from synthesis; stopped at the second global route (18,288 overflow after 7,951 hold cells); then rerun with a 10 ps hold margin, routed globally with 0 overflow
-     - -20.7 (global route, rerun)
-     - -54.5
-     - -13.9
+     - second build from synthesis; the second global route first overflowed (18,288 after 7,951 hold cells), then with a 10 ps hold margin routed clean; detailed route, GDS, views, sign-off run
+     - -30.6 (-20.7 at global route)
+     - -399.8
+     - -29.0
      - 18,288, then 0
-     - not run
-     - 12,036 um2, 61% (global route, rerun)
+     - 0 router violations; sign-off DRC clean in 45 of 225 windows
+     - 12,036 um2, 61%
    * - top_route_2
      - wpf_top
      - placement to GDS on estimate views of slice_route_2, streamed and signed off with slice_route_1; port buffer fault in the netlist

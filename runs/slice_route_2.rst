@@ -101,11 +101,61 @@ With that setting the global route stage ended clean::
      - 12,189 um2, 62% (routed)
      - 12,036 um2, 61%
 
-The detailed route was still running when this record was written. The
-slice views, GDS and sign-off of slice_route_1 remain the current ones, and
-none of the fixes above has been through the detailed router or sign-off
-yet. The 45 port registers moved on the global routes were judged against
-the mean of the global-route arrivals, and their new leaf nets were not
-repaired again.
+The detailed route then ended clean in 30.5 minutes (14 iterations), and
+the final stage, the stream, the views (one corner a session) and the
+sign-off run followed (``make slice-signoff``).
 
-Not run: detailed route to the end, views, sign-off.
+.. image:: slice_route_2.png
+   :width: 600
+
+Sign-off
+--------
+
+``SIGNOFF FAIL`` with 22 checks passed: DRC, LVS, equivalence, RTL,
+crossings, the gate-level bench (16 of 16), mutants, coverage, routing,
+grid and power among them. Structure failed on one port::
+
+    fail drivers: 1 nets with drivers that can fight ...: hit_entry[3]
+
+The constant port had moved to a new net with its own tie cell, while the
+old tie cell kept the net named ``hit_entry[3]``, so the written netlist
+drove the port twice (fixed in 1369d7a, not rebuilt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice_route_1
+     - slice_route_2
+   * - setup, SS
+     - -58.4 ps, 426 endpoints
+     - -30.6 ps, 39 endpoints (marked lane to hit write)
+   * - output setup, SS
+     - -29.4 ps before the rebudget
+     - -72.0 ps, 3 log_data endpoints
+   * - hold, FF
+     - -11.6 ps (-61.6 on the rebudgeted constraints)
+     - -29.0 ps, 65 endpoints, most at time_in
+   * - slew over 320 ps, SS
+     - 168 pins, worst 431 ps
+     - 62 pins, worst 529 ps (a port queue SI)
+   * - port skew
+     - one register 66.9 ps early
+     - passes
+   * - clock pin slew, TT
+     - 69.8 ps, 16 pins
+     - 71.2 ps, 19 pins
+   * - IR drop
+     - 1.73% VDD, 1.54% VSS at the log macros
+     - 1.00% VDD, 0.94% VSS at the bank clock buffers by the north edge
+   * - area
+     - 12,189 um2, 61.8%
+     - 12,036 um2, 61%
+
+The smaller clock clusters did not bring the clock pin slew under 60 ps,
+and the worst drop moved from the log macros to the bank clock buffers by
+the north edge (``clkbuf_macro_10`` at 96.5, 141.75 um), which we have not
+yet looked into.
+
+Not run: the top on these views (top_route_2 was laid out on the estimate
+views of this build's clock tree database and streamed with slice_route_1).

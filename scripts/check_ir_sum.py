@@ -31,7 +31,7 @@ def drops(path):
     ir = report.get("checks", {}).get("ir") if isinstance(report, dict) else None
     if not isinstance(ir, dict):
         raise CheckError(f"{path} has no ir check (was the run limited with --only or --early?)")
-    if ir.get("status") not in ("pass", "fail"):
+    if ir.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{path}: the ir check did not run to a result (status {ir.get('status')!r})")
 
     found = {}

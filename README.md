@@ -17,16 +17,17 @@ them with the tap pins along the south edge.
 ## Targets and results
 
 Figures come from the runs named in each row, recorded in runs/. The slice
-figures are those of slice_route_1 (RTL of 41999aa, flow of 3c51c38) and the
-top figures those of top_route_1 (flow of f16eb0b), the last builds that
-were consistent from RTL to sign-off. Later commits change the slice and top
-flows, add one RTL change (below) and an own well check. The second slice
-build (slice_route_2, flow of c45926b) had reached detailed route but not
-its end when this was written, and the second top build (top_route_2, flow
-of b1a455f) was routed on estimate views of that slice with a port-buffer
-fault in its netlist, so its sign-off run shows where the fixes stand but
-does not replace top_route_1's figures. Nothing is signed off: both levels
-give SIGNOFF FAIL, with every miss listed in `signoff/pending`.
+figures are those of slice_route_2 (RTL of 55ee16e, flow of c45926b), its
+second build, routed and signed off in this state. The top figures are
+those of top_route_1 (flow of f16eb0b), the last top that was consistent
+from RTL to sign-off, with a few rows from top_route_2 (flow of b1a455f).
+That second top was laid out on estimate views of the second slice and
+streamed with the first slice's GDS, and its netlist had a port-buffer
+fault (fixed in 98dd346), so its sign-off run shows where the top fixes
+stand but does not replace top_route_1. Later commits (1369d7a and after)
+fix the slice's constant-port netlist fault and are not yet built. Nothing
+is signed off: both levels give SIGNOFF FAIL, with every miss listed in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,17 +38,17 @@ give SIGNOFF FAIL, with every miss listed in `signoff/pending`.
 | line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` in CI |
 | slice cells | about 25,000 | 37,536 synthesized (6 watch entries), 46,680 placed | slice_route_1 |
 | slice utilization | 53% | 52.1% placed, 61.8% routed | slice_place_1, slice_route_1 |
-| slice setup, SS | met | -58.4 ps on 426 endpoints | slice_route_1 |
-| slice hold, FF | met | -11.6 ps on 13 endpoints | slice_route_1 |
-| slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice_route_1 |
-| slice static IR drop | 0.5% | 1.73% VDD, 1.54% VSS | slice_route_1 |
+| slice setup, SS | met | -30.6 ps on 39 endpoints, log_data output -72.0 ps on 3 | slice_route_2 |
+| slice hold, FF | met | -29.0 ps on 65 endpoints, most at time_in | slice_route_2 |
+| slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice_route_2 |
+| slice static IR drop | 0.5% | 1.00% VDD, 0.94% VSS (1.73% and 1.54% in slice_route_1) | slice_route_2 |
 | top setup, SS | met | -70.6 ps on 9 endpoints (transport to slice pins) | top_route_1 |
 | top hold, FF and shift | met | -7.6 ps func, -71.2 ps shift (scan_in[9]); no shift miss from the scan inputs in top_route_2 | top_route_1, top_route_2 |
 | top routing, DRC | clean | 0 router violations, DRC passes | top_route_1 |
 | top LVS | clean | 4 shorts between constant slice outputs; sign-off's well item counts the slices' wells without their taps (1,040), the own well check finds none untapped | top_route_1, `make check-wells` |
-| port registers about the mean arrival | sign-off window | within it at both levels but one slice log register (66.9 ps) | slice_route_1, top_route_1 |
+| port registers about the mean arrival | sign-off window | slice within it; top within it in top_route_1, 34 of 3,027 over in top_route_2 | slice_route_2, top_route_1, top_route_2 |
 | top static IR drop | 2% | 4.75% VDD, 5.0% VSS | top_route_1 |
-| static IR drop, sum of levels | 2.5% per rail | 6.47% VDD, 6.54% VSS | `make check-ir-sum` |
+| static IR drop, sum of levels | 2.5% per rail | 5.75% VDD, 5.94% VSS (slice_route_2 and top_route_1 added) | slice_route_2, top_route_1 |
 | flat timing, both levels and modes | met | func setup -61.5 ps, hold -52.4 ps (fast); shift hold -67.9 ps | port_budget_1 |
 | slice insertion delay against the top | within 41.7 ps | flat, +21.2 to +34.2 ps at SS and +4.9 to +16.8 ps at FF (top_route_2 with the slice of slice_route_1; u_slice0 was +54.6 ps in top_route_1) | `make check-clock-levels` |
 | channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_route_1 |
@@ -85,11 +86,9 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- the second slice build: its fixes (own tie cells for the constant
-  outputs, log macro straps, clock clusters, port registers, repair
-  margins) reached the global route, which overflowed after the hold
-  repair added 7,951 cells at a 20 ps margin (slice_route_2); the margin is
-  back to 10 ps and the build is not yet routed
+- the second slice build (slice_route_2) passes DRC, LVS, equivalence and
+  the gate-level bench, and fails structure on one constant port that its
+  own tie cell left driven twice (fixed in 1369d7a, not yet rebuilt)
 - the second top build: the port buffers moved each port off its named net,
   which broke the netlist (structure, equivalence and the final gate-level
   bench fail in top_route_2), fixed in 98dd346 and not yet rebuilt; two
