@@ -19,6 +19,18 @@ set_global_routing_layer_adjustment M2-M6 0.15
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
+
+# PORT REGISTERS
+# Routed clock wires move the arrivals from the tree stage's estimate: the
+# first build had one log output register 66.9 ps before the mean at
+# sign-off (run slice_route_1). The port registers are checked again on the
+# global routes, ahead of the repairs: hung after them in the second build,
+# 23 registers moved up to 26 ps earlier with no hold repair behind them,
+# and sign-off's shift mode then missed hold from them by up to 9.0 ps at FF
+# (run slice_route_2). The second route below takes each changed clock net.
+source flow/slice/clock_ports.tcl
+hang_port_registers [ord::get_db_block] 30.0
+estimate_parasitics -global_routing
 report_stage groute_before_repair
 
 # REPAIR ON GLOBAL ROUTES
@@ -57,14 +69,6 @@ foreach inst $locked {
 }
 puts "legalized with [llength $locked] cells locked"
 check_placement
-
-# PORT REGISTERS
-# Routed clock wires move the arrivals from the tree stage's estimate: the
-# first build had one log output register 66.9 ps before the mean at
-# sign-off (run slice_route_1). The port registers are checked again on the
-# global routes, and the second route below takes any changed clock net.
-source flow/slice/clock_ports.tcl
-hang_port_registers [ord::get_db_block] 30.0
 
 # The repairs add cells at the south end of the pin edge and at the bank
 # corner, and at 25% the second route ended there with 119 overflow. The
