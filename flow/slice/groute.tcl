@@ -2,7 +2,13 @@ source flow/common/corners.tcl
 source flow/slice/plan.tcl
 set sdc constraints/wpf_slice_func.sdc
 set ::clock_tree_built 1
-open_stage build/wpf_slice/cts.odb $sdc
+# The constraints are read once the first global route has given the clock
+# wires their parasitics (below), since the port budgets count from the
+# register nearest the mean clock arrival as it stands when they are read.
+read_db build/wpf_slice/cts.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
 
 set reports build/wpf_slice/reports
 file mkdir $reports
@@ -20,6 +26,14 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose -all
 
 estimate_parasitics -global_routing
 
+# CONSTRAINTS
+# Read on the first route's parasitics. Read at the tree stage's estimate in
+# the second build, the reference register sat 25 ps before the time_now
+# registers at FF where sign-off's sat 44 ps before them, and time_in then
+# missed sign-off's hold by 29.9 ps after a repair to a margin of 10 ps
+# (run slice_route_2).
+read_sdc $sdc
+
 # PORT REGISTERS
 # Routed clock wires move the arrivals from the tree stage's estimate: the
 # first build had one log output register 66.9 ps before the mean at
@@ -27,9 +41,14 @@ estimate_parasitics -global_routing
 # global routes, ahead of the repairs: hung after them in the second build,
 # 23 registers moved up to 26 ps earlier with no hold repair behind them,
 # and sign-off's shift mode then missed hold from them by up to 9.0 ps at FF
-# (run slice_route_2). The second route below takes each changed clock net.
+# (run slice_route_2). After the moved clock pins, a repair on global-route
+# parasitics stops with EST-0104 (inconsistent parasitics state), even after
+# a new global route and estimate; an estimate from placement first clears
+# it (tried in scratch on this build's tree). The moved leaf nets keep their
+# first routes until the second route below.
 source flow/slice/clock_ports.tcl
 hang_port_registers [ord::get_db_block] 30.0
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_stage groute_before_repair
 

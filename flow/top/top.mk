@@ -4,8 +4,10 @@ export FLOW_HOME
 TOP_BUILD := build/wpf_top
 TOP_SIGNATURES := $(TOP_BUILD)/signatures
 TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
-# Fixed, so that placement and routing repeat from run to run
-TOP_THREADS := 4
+# Fixed, so that placement and routing repeat from run to run. Eight, since
+# the top's build waits on the slice's and nothing else runs beside it but
+# a sign-off.
+TOP_THREADS := 8
 
 # SLICE VIEWS
 # The top is built on the views of the routed slice. Views written from the
