@@ -91,8 +91,8 @@ runs of both (each check run on its own target):
        netlist in place (chains 0 to 7 of 6,140 flops, 8 and 9 of 3,324 and
        3,323, 10 of 81), no mismatch, in about 50 minutes
    * - ``xcheck``
-     - pass on the RTL of 41999aa, 456 core and 35 ``reg_clk`` samples,
-       all known
+     - pass on the RTL of 55ee16e (run at 0a868e8), 456 core and 35
+       ``reg_clk`` samples, all known
 
 Seen to fail
 ------------

@@ -148,3 +148,12 @@ Runs
      - 118
      - 0 router violations; sign-off DRC clean in 281 of 1,404 windows
      - 88,702 um2 with slices, 66%
+   * - slice_route_3
+     - wpf_slice
+     - third build from placement: constraints read on the first global route, port registers re-hung ahead of the repairs; detailed route, GDS, views, sign-off run
+     - -38.3 (-26.6 at global route)
+     - -921.7 (-888.1 at registers, -33.6 at log_data)
+     - -20.1
+     - 0
+     - 0 router violations; sign-off DRC clean in 45 of 225 windows
+     - 12,042 um2, 61%

@@ -44,10 +44,14 @@ read_sdc $sdc
 # (run slice_route_2). After the moved clock pins, a repair on global-route
 # parasitics stops with EST-0104 (inconsistent parasitics state), even after
 # a new global route and estimate; an estimate from placement first clears
-# it (tried in scratch on this build's tree). The moved leaf nets keep their
-# first routes until the second route below.
+# it. Without a new route the moved pins had no wire in the repair's
+# parasitics, and hold from three re-hung registers still missed by up to
+# 20.1 ps at FF (run slice_route_3). The design is routed globally again
+# after the hang (about two minutes; this order passed the repair in scratch
+# on the tree of slice_route_3).
 source flow/slice/clock_ports.tcl
 hang_port_registers [ord::get_db_block] 30.0
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_stage groute_before_repair
@@ -68,7 +72,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# test_mode is held by case analysis, and repair_design leaves a constant net
+# alone: its port drove the log RAMs' strobe gates at 551 ps of slew at SS
+# (run slice_route_3). It is freed for this repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
