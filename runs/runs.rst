@@ -157,3 +157,12 @@ Runs
      - 0
      - 0 router violations; sign-off DRC clean in 45 of 225 windows
      - 12,042 um2, 61%
+   * - top_route_3
+     - wpf_top
+     - placement to detailed route on the routed views of slice_route_3; stopped in detailed route at about 200 violations (not converging)
+     - -326.8 at global route (+2.4 after the tree)
+     - -12,123.8 at global route
+     - -61.1 at global route
+     - 3,143
+     - about 200 router violations at iteration 23, stopped
+     - 88,612 um2 with slices, 66%

@@ -17,16 +17,18 @@ them with the tap pins along the south edge.
 ## Targets and results
 
 Figures come from the runs named in each row, recorded in runs/. The slice
-figures are those of slice_route_2 (RTL of 55ee16e, flow of c45926b), its
-second build, routed and signed off in this state. The top figures are
+figures are those of slice_route_3 (RTL of 55ee16e, flow of 0a868e8), its
+third build, routed and signed off in this state. The top figures are
 those of top_route_1 (flow of f16eb0b), the last top that was consistent
 from RTL to sign-off, with a few rows from top_route_2 (flow of b1a455f).
 That second top was laid out on estimate views of the second slice and
 streamed with the first slice's GDS, and its netlist had a port-buffer
-fault (fixed in 98dd346), so its sign-off run shows where the top fixes
-stand but does not replace top_route_1. Later commits (1369d7a and after)
-fix the slice's constant-port netlist fault and are not yet built. Nothing
-is signed off: both levels give SIGNOFF FAIL, with every miss listed in
+fault (fixed in 98dd346). The third top (top_route_3, on the routed views
+of slice_route_3) was stopped in detailed routing, which was not
+converging, and has no sign-off run. The slice flow changes of 5800610
+(a second global route after the port-register hang, and test_mode freed
+for repair_design) are not part of slice_route_3. Nothing is signed off:
+both levels give SIGNOFF FAIL, with every miss listed in
 `signoff/pending`.
 
 | target | specification | measured | run |
@@ -38,17 +40,17 @@ is signed off: both levels give SIGNOFF FAIL, with every miss listed in
 | line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` in CI |
 | slice cells | about 25,000 | 37,536 synthesized (6 watch entries), 46,680 placed | slice_route_1 |
 | slice utilization | 53% | 52.1% placed, 61.8% routed | slice_place_1, slice_route_1 |
-| slice setup, SS | met | -30.6 ps on 39 endpoints, log_data output -72.0 ps on 3 | slice_route_2 |
-| slice hold, FF | met | -29.0 ps on 65 endpoints, most at time_in | slice_route_2 |
-| slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice_route_2 |
-| slice static IR drop | 0.5% | 1.00% VDD, 0.94% VSS (1.73% and 1.54% in slice_route_1) | slice_route_2 |
+| slice setup, SS | met | -38.3 ps on 72 endpoints, log_data output -33.6 ps on 1 | slice_route_3 |
+| slice hold, FF | met | -20.1 ps on 133 endpoints, from re-hung port registers | slice_route_3 |
+| slice routing, DRC, LVS, structure | clean | 0 router violations, DRC, LVS and structure pass | slice_route_3 |
+| slice static IR drop | 0.5% | 1.02% VDD, 0.95% VSS (1.73% and 1.54% in slice_route_1) | slice_route_3 |
 | top setup, SS | met | -70.6 ps on 9 endpoints (transport to slice pins) | top_route_1 |
 | top hold, FF and shift | met | -7.6 ps func, -71.2 ps shift (scan_in[9]); no shift miss from the scan inputs in top_route_2 | top_route_1, top_route_2 |
 | top routing, DRC | clean | 0 router violations, DRC passes | top_route_1 |
 | top LVS | clean | 4 shorts between constant slice outputs; sign-off's well item counts the slices' wells without their taps (1,040), the own well check finds none untapped | top_route_1, `make check-wells` |
-| port registers about the mean arrival | sign-off window | slice within it; top within it in top_route_1, 34 of 3,027 over in top_route_2 | slice_route_2, top_route_1, top_route_2 |
+| port registers about the mean arrival | sign-off window | slice within it; top within it in top_route_1, 34 of 3,027 over in top_route_2 | slice_route_3, top_route_1, top_route_2 |
 | top static IR drop | 2% | 4.75% VDD, 5.0% VSS | top_route_1 |
-| static IR drop, sum of levels | 2.5% per rail | 5.75% VDD, 5.94% VSS (slice_route_2 and top_route_1 added) | slice_route_2, top_route_1 |
+| static IR drop, sum of levels | 2.5% per rail | 5.77% VDD, 5.95% VSS (slice_route_3 and top_route_1 added) | slice_route_3, top_route_1 |
 | flat timing, both levels and modes | met | func setup -61.5 ps, hold -52.4 ps (fast); shift hold -67.9 ps | port_budget_1 |
 | slice insertion delay against the top | within 41.7 ps | flat, +21.2 to +34.2 ps at SS and +4.9 to +16.8 ps at FF (top_route_2 with the slice of slice_route_1; u_slice0 was +54.6 ps in top_route_1) | `make check-clock-levels` |
 | channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_route_1 |
@@ -86,20 +88,28 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- the second slice build (slice_route_2) passes DRC, LVS, equivalence and
-  the gate-level bench, and fails structure on one constant port that its
-  own tie cell left driven twice (fixed in 1369d7a, not yet rebuilt)
+- the third slice build (slice_route_3) passes 22 checks, structure
+  among them; it misses setup (marked lane, one log output), hold from
+  port registers re-hung without a wire to their new clock pins (fixed in
+  5800610, not yet built), slew from test_mode under case analysis (fixed
+  in 5800610, not yet built), clock pin slew on 3 pins and IR drop
+- the third top build (top_route_3) placed 5,874 hold cells for the tap
+  inputs, whose band registers spread over about 95 ps, overflowed the
+  global route by 3,143 and was stopped in detailed routing; the top's
+  register tree is the next item there
 - the second top build: the port buffers moved each port off its named net,
   which broke the netlist (structure, equivalence and the final gate-level
-  bench fail in top_route_2), fixed in 98dd346 and not yet rebuilt; two
+  bench fail in top_route_2), fixed in 98dd346 and not yet signed off; two
   more shorts there between top nets and slice pin nets are not yet
   traced (the estimate abstract's obstructions, which stop about 2 um
   short of the routed slice's metal at its north and south edges, are the
   first suspect)
 - setup and hold at both levels; the slice ECO script (`flow/slice/eco.tcl`,
-  not in `make`) met both on the routed parasitics before rerouting, and
-  its reroute has not yet converged (a locked, touched-nets-only reroute
-  reached 1.9 million violations in its first iteration)
+  not in `make`) has not yet given a usable result: a locked,
+  touched-nets-only reroute reached 1.9 million violations in its first
+  iteration, and a reroute of every wire on the kept guides routed clean
+  in 53 minutes but lost 84 ps of setup on the log outputs
+  (slice_route_3 record)
 - slew at both levels, clock pin slew, and one slice port register
 - static IR drop at both levels, and their sum; denser M7 straps at the top
   cost the spine 6% of its vertical tracks and were taken back
