@@ -166,3 +166,12 @@ Runs
      - 3,143
      - about 200 router violations at iteration 23, stopped
      - 88,612 um2 with slices, 66%
+   * - slice_route_4
+     - wpf_slice
+     - global route to sign-off: a second global route after the port-register hang, test_mode freed for repair_design
+     - -38.1 (-48.1 at global route)
+     - -462.4 (-458.0 at registers, -4.4 at log_data)
+     - -13.9 (func, time_in), -9.2 (shift)
+     - 0
+     - 0 router violations; sign-off DRC clean in 45 of 225 windows
+     - 12,040 um2, 61%

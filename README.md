@@ -17,17 +17,16 @@ them with the tap pins along the south edge.
 ## Targets and results
 
 Figures come from the runs named in each row, recorded in runs/. The slice
-figures are those of slice_route_3 (RTL of 55ee16e, flow of 0a868e8), its
-third build, routed and signed off in this state. The top figures are
+figures are those of slice_route_4 (RTL of 55ee16e, flow of 5800610), its
+fourth build, routed and signed off in this state (SIGNOFF OPEN: every
+miss is on the pending list). The top figures are
 those of top_route_1 (flow of f16eb0b), the last top that was consistent
 from RTL to sign-off, with a few rows from top_route_2 (flow of b1a455f).
 That second top was laid out on estimate views of the second slice and
 streamed with the first slice's GDS, and its netlist had a port-buffer
 fault (fixed in 98dd346). The third top (top_route_3, on the routed views
 of slice_route_3) was stopped in detailed routing, which was not
-converging, and has no sign-off run. The slice flow changes of 5800610
-(a second global route after the port-register hang, and test_mode freed
-for repair_design) are not part of slice_route_3. Nothing is signed off:
+converging, and has no sign-off run. Nothing is signed off:
 both levels give SIGNOFF FAIL, with every miss listed in
 `signoff/pending`.
 
@@ -40,17 +39,17 @@ both levels give SIGNOFF FAIL, with every miss listed in
 | line and branch coverage | 90% | 99.4% lines, 98.3% branches | `signoff --only coverage` in CI |
 | slice cells | about 25,000 | 37,536 synthesized (6 watch entries), 46,680 placed | slice_route_1 |
 | slice utilization | 53% | 52.1% placed, 61.8% routed | slice_place_1, slice_route_1 |
-| slice setup, SS | met | -38.3 ps on 72 endpoints, log_data output -33.6 ps on 1 | slice_route_3 |
-| slice hold, FF | met | -20.1 ps on 133 endpoints, from re-hung port registers | slice_route_3 |
-| slice routing, DRC, LVS, structure | clean | 0 router violations, DRC, LVS and structure pass | slice_route_3 |
-| slice static IR drop | 0.5% | 1.02% VDD, 0.95% VSS (1.73% and 1.54% in slice_route_1) | slice_route_3 |
+| slice setup, SS | met | -38.1 ps on 39 endpoints, log_data output -4.4 ps on 1 | slice_route_4 |
+| slice hold, FF | met | -13.9 ps on 61 endpoints at time_in; shift -9.2 ps on 36 | slice_route_4 |
+| slice routing, DRC, LVS, structure | clean | 0 router violations, DRC, LVS and structure pass | slice_route_4 |
+| slice static IR drop | 0.5% | 1.01% VDD, 0.94% VSS (1.73% and 1.54% in slice_route_1) | slice_route_4 |
 | top setup, SS | met | -70.6 ps on 9 endpoints (transport to slice pins) | top_route_1 |
 | top hold, FF and shift | met | -7.6 ps func, -71.2 ps shift (scan_in[9]); no shift miss from the scan inputs in top_route_2 | top_route_1, top_route_2 |
 | top routing, DRC | clean | 0 router violations, DRC passes | top_route_1 |
 | top LVS | clean | 4 shorts between constant slice outputs; sign-off's well item counts the slices' wells without their taps (1,040), the own well check finds none untapped | top_route_1, `make check-wells` |
-| port registers about the mean arrival | sign-off window | slice within it; top within it in top_route_1, 34 of 3,027 over in top_route_2 | slice_route_3, top_route_1, top_route_2 |
+| port registers about the mean arrival | sign-off window | slice 1 of 1,078 over (43.5 ps against 41.65); top within it in top_route_1, 34 of 3,027 over in top_route_2 | slice_route_4, top_route_1, top_route_2 |
 | top static IR drop | 2% | 4.75% VDD, 5.0% VSS | top_route_1 |
-| static IR drop, sum of levels | 2.5% per rail | 5.77% VDD, 5.95% VSS (slice_route_3 and top_route_1 added) | slice_route_3, top_route_1 |
+| static IR drop, sum of levels | 2.5% per rail | 5.76% VDD, 5.94% VSS (slice_route_4 and top_route_1 added) | slice_route_4, top_route_1 |
 | flat timing, both levels and modes | met | func setup -61.5 ps, hold -52.4 ps (fast); shift hold -67.9 ps | port_budget_1 |
 | slice insertion delay against the top | within 41.7 ps | flat, +21.2 to +34.2 ps at SS and +4.9 to +16.8 ps at FF (top_route_2 with the slice of slice_route_1; u_slice0 was +54.6 ps in top_route_1) | `make check-clock-levels` |
 | channels between slices | at most 12 um | 4.08 um | `make check-channels` on top_route_1 |
@@ -88,11 +87,12 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- the third slice build (slice_route_3) passes 22 checks, structure
-  among them; it misses setup (marked lane, one log output), hold from
-  port registers re-hung without a wire to their new clock pins (fixed in
-  5800610, not yet built), slew from test_mode under case analysis (fixed
-  in 5800610, not yet built), clock pin slew on 3 pins and IR drop
+- the fourth slice build (slice_route_4) passes 23 checks, structure
+  among them, and gives SIGNOFF OPEN; it misses setup (lookup payload
+  count, marked lane, one log output by 4.4 ps), hold at time_in (whose
+  window between setup at SS and hold at FF is narrower than hold cells
+  allow), shift hold from re-hung port registers, slew on 42 pins, clock
+  pin slew on 3 pins, port skew on 1 register and IR drop
 - the third top build (top_route_3) placed 5,874 hold cells for the tap
   inputs, whose band registers spread over about 95 ps, overflowed the
   global route by 3,143 and was stopped in detailed routing; the top's
