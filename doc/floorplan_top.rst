@@ -222,11 +222,11 @@ Power grid
      - top rows
    * - M5
      - 0.12
-     - 10.8
+     - 10.8 in the spine, 5.4 elsewhere
      - top regions
    * - M6
      - 0.288
-     - 10.8
+     - 5.4
      - top regions
    * - M7
      - 0.544
@@ -234,8 +234,14 @@ Power grid
      - whole die, joining the slices' M6 straps
    * - M8, M9
      - 1.6
-     - 10.8
+     - 5.4
      - whole die, the mesh under the bumps
+
+Pitches are between straps of one net. The band and the north strip have
+twice the spine's M5 straps, because repeaters and transport drivers fill the
+band's top rows at about ten times the top's mean power density, and each
+rail reaches a strap through only two or three cuts on each via level. The spine keeps
+10.8 um on M5, whose vertical tracks carry the tap buses.
 
 The slices bring VDD and VSS out as M6 straps. The top's M7 straps cross them
 and join them with vias at a cut pitch of 0.34 x 0.08 um, because the stock
@@ -249,7 +255,7 @@ overstates the drop on the thin M9.
 
 The two grids together form a 25 um grid, centred on the die with every pad
 inside it, on which the rails alternate in x and in y. Under each pad the
-M9 straps of its net (pitch 10.8 um) are fed at five points 4 um apart.
+M9 straps of its net (pitch 5.4 um) are fed at five points 4 um apart.
 ``flow/top/bumps.tcl`` writes the points from the grid database, and they
 are the power sources of the sign-off configuration.
 

@@ -238,6 +238,24 @@ Runs
      - 0
      - 0 router violations; DRC and LVS not run
      - not recorded
+   * - slice_eco_1
+     - wpf_slice
+     - ECO on the route of slice_route_8: repairs with buffers and sizing, partial route of 395 nets; stopped with 2,670 router violations that no iteration reduced
+     - +5.1 (before route)
+     - 0 (before route)
+     - -31.0 (stage session, time_in)
+     - 0
+     - 2,670 router violations
+     - 45 cells added, 81 resized
+   * - slice_route_9
+     - wpf_slice
+     - slice_route_8 and the ECO stage's threshold swap (594 cells, no wire changed), fill, GDS, views; full sign-off OPEN (26 passed)
+     - -12.6 (time_in only)
+     - -57.4
+     - -18.5 (func, time_in), -2.2 (shift)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 20,944 um2 die, 61.6% routed
    * - top_place_3
      - wpf_top
      - experiment on top_route_6's inputs: transport drivers moved with their registers, reset port buffers, leaf buffers for registers on trunk nets, M7 blocked over the slices' spine-edge strip; to global route after the tree

@@ -2,18 +2,18 @@ name,figure,value
 wpf_slice,bench_lane_burst_latency_cycles,14
 wpf_slice,bench_slice_events_per_cycle,3.258
 wpf_slice,bench_trigger_latency_cycles,10
-wpf_slice,cell_area_um2,8339.61
+wpf_slice,cell_area_um2,8333.14
 wpf_slice,core_area_um2,19712.2
 wpf_slice,die_area_um2,20943.9
 wpf_slice,excepted_endpoints,0
 wpf_slice,exceptions,4
-wpf_slice,hold_slack_ns,-0.019753
+wpf_slice,hold_slack_ns,-0.018534
 wpf_slice,period_ns,0.833
-wpf_slice,power_mw,32.1348
-wpf_slice,setup_slack_ns,-0.079214
+wpf_slice,power_mw,31.9835
+wpf_slice,setup_slack_ns,-0.012586
 wpf_slice,synth_cells,37562
 wpf_slice,timed_endpoints,51272
-wpf_slice,wire_length_um,586806
+wpf_slice,wire_length_um,582915
 wpf_top,bench_lane_burst_latency_cycles,14
 wpf_top,bench_slice_events_per_cycle,3.258
 wpf_top,bench_trigger_latency_cycles,10

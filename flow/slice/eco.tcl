@@ -2,100 +2,126 @@ source flow/common/corners.tcl
 source flow/slice/plan.tcl
 set sdc constraints/wpf_slice_func.sdc
 set ::clock_tree_built 1
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/wpf_slice/route.odb"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/wpf_slice/eco.odb"}]
-open_stage $eco_input $sdc
+open_stage build/wpf_slice/route.odb $sdc
 
 set block [ord::get_db_block]
-set reports [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : "build/wpf_slice/reports"}]
-file mkdir $reports
-set_routing_layers -signal M2-M6 -clock M4-M6
+set eco_dir build/wpf_slice/eco
+set reports build/wpf_slice/reports
+file mkdir $eco_dir $reports
+set threads 8
+set_thread_count $threads
 
-# ROUTED PARASITICS
-# One extraction serves both corners, read back for each, because a single
-# extraction annotates only the first corner of the session.
-proc extract_both {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+# PARASITICS
+# Extraction drops the router's patches from the database that it reads, so
+# it runs on the saved database in a session of its own, and this session
+# reads the SPEF at both corners.
+proc extract {odb name} {
+  global eco_dir threads
+  set spef [file normalize $eco_dir/$name.spef]
+  file delete $spef
+  if {[catch {exec env EXTRACT_ODB=[file normalize $odb] EXTRACT_SPEF=$spef \
+      openroad -exit -no_init -threads $threads flow/common/extract_session.tcl \
+      > $eco_dir/extract_$name.log 2>@1} message] || ![file exists $spef]} {
+    error "extraction of $odb failed, see $eco_dir/extract_$name.log: $message"
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
-define_process_corner -ext_model_index 0 X
-extract_both build/wpf_slice/eco_before.spef
-report_stage eco_before_repair
 
-# REPAIR
-# Slew, sizing, buffering and hold cells on the routed parasitics, without
-# buffer removal or pin swaps, so that every net whose pins change belongs to
-# a cell that is new or resized.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc slack {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
 }
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 5 -skip_buffer_removal -max_buffer_percent 2
+proc negative_total {corner side} {
+  sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+}
 
-# LEGALIZATION
-# Only new and resized cells move: every other placed cell is locked while
-# the detailed placer runs, and released after. In the first ECO run the
-# placer moved neighbours too, and the route then broke on about 4,000 nets.
-set locked {}
+proc report_figures {label} {
+  puts [format "%s: setup at slow %.1f ps (total %.1f ps), hold at fast %.1f ps (total %.1f ps), hold at slow %.1f ps, slew violations %d" \
+    $label [slack slow max] [negative_total slow max] [slack fast min] [negative_total fast min] \
+    [slack slow min] [sta::max_slew_violation_count]]
+}
+
+# BEFORE
+extract build/wpf_slice/route.odb route
+report_figures before
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $reports/eco_before_setup_ends.rpt
+
+# THRESHOLD SWAP
+# Setup is repaired on the extracted wires by moving cells on the failing
+# paths to a faster threshold flavour alone, RVT to LVT and LVT to SLVT. The
+# three flavours share each cell's footprint and pins, so the routed wires
+# stay as they are and no net is routed again. A repair that also sized and
+# buffered took setup to +10.2 ps here, but the detailed route of its 395
+# nets stopped improving at 2,670 violations, and the resizer's own swap
+# stopped OpenROAD 26Q2 in grt addDirtyNet (runs/slice_eco_1.rst). The
+# cells are swapped here through the database, one step a round, with the
+# clock gates left alone.
+proc failing_cells {margin} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash > 0} {
+        dict set cells [string range $name 0 [expr {$slash - 1}]] 1
+      }
+    }
+  }
+  dict keys $cells
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+set faster {R L L SL}
+for {set round 1} {$round <= 8} {incr round} {
+  if {[slack slow max] >= 10.0} break
+  set moved 0
+  foreach name [failing_cells 10.0] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    # Clock gates would move the clock of their branch
+    if {[string match ICG* $master]} continue
+    if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $master -> base flavour]} continue
+    set target [[ord::get_db] findMaster ${base}_[dict get $faster $flavour]]
+    if {$target eq "NULL"} continue
+    $inst swapMaster $target
+    incr moved
+  }
+  report_figures "swap round $round, $moved cells"
+  if {!$moved} break
+}
+
+# Every changed cell must keep its footprint.
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $masters $name]} {
+    error "the threshold swap added $name"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-set touched [dict create]
-set new_cells 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq $now} continue
-    incr resized
-  } else {
-    incr new_cells
+  set before [dict get $masters $name]
+  set after [$inst getMaster]
+  if {$before eq $after} continue
+  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+    error "$name changed footprint from [$before getName] to [$after getName]"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  foreach mterm [$before getMTerms] {
+    if {[$after findMTerm [$mterm getName]] eq "NULL"} {
+      error "$name lost pin [$mterm getName] in [$after getName]"
+    }
   }
+  incr swapped
 }
-puts "ECO: $new_cells new cells, $resized changed, [dict size $touched] nets to route again"
-
-# The touched nets lose their detailed wires and get new guides.
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "the threshold swap removed cells"
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-global_connect
+puts "threshold swap: $swapped cells"
 
-# DETAILED ROUTE
-set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# REPORTS
-extract_both build/wpf_slice/eco_routed.spef
+save_stage build/wpf_slice/eco.odb
 report_stage eco
-save_stage $eco_output

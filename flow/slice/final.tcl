@@ -1,8 +1,8 @@
 source flow/common/open.tcl
-read_db build/wpf_slice/route.odb
+read_db build/wpf_slice/eco.odb
 
 # FILL
-# Fillers go in after the detailed route, which is saved first, and each
+# Fillers go in after the ECO's detailed route, which is saved first, and each
 # threshold flavour needs fillers of its own implant.
 filler_placement [concat {*}[lmap flavour {R L SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
 check_placement

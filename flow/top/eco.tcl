@@ -20,7 +20,7 @@ proc elapsed {} {
 # Extraction drops the router's patches from the database in memory, so it
 # runs on a saved database in a second session, and this session reads the
 # SPEF at both corners.
-set extract_script [file normalize [file join [file dirname [info script]] eco_extract.tcl]]
+set extract_script [file normalize flow/common/extract_session.tcl]
 proc extract {odb name} {
   global eco_dir threads extract_script
   set spef [file normalize $eco_dir/$name.spef]
@@ -368,6 +368,74 @@ puts "clock feeds set: [elapsed]"
 read_routed $route_spef
 report_figures "clock feeds"
 
+# BAND PORT REGISTERS
+# The tree stage left the band's port registers within -12.6 and +26.3 ps of
+# their mean at global route. Routed, the leaves at the band's west end came
+# out about 20 ps later (run top_route_7: up to 586 ps against a mean of
+# 530.1 ps at slow, 215 port registers outside the sign-off window), the same
+# before and after the ECO's repairs. Their BUFx8 leaf buffers take about
+# 50 ps into 31 registers, so a leaf whose registers see the clock more than
+# 25 ps after the band's mean gets a larger buffer of the same threshold
+# flavour. The pins stay the same, so the routed parasitics still hold for
+# the measure after each swap.
+proc band_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match u_band* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    dict lappend leaves [[$clock getNet] getName] [$inst getName]/CLK
+  }
+  return $leaves
+}
+
+proc band_arrivals {leaves} {
+  set found [dict create]
+  set total 0.0
+  set count 0
+  dict for {net pins} $leaves {
+    set latest -1e30
+    foreach pin $pins {
+      set at [pin_arrival $pin slow]
+      set total [expr {$total + $at}]
+      incr count
+      set latest [expr {max($latest, $at)}]
+    }
+    dict set found $net $latest
+  }
+  list [expr {$total / $count}] $found
+}
+
+set leaf_sizes {BUFx8_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t}
+set leaves [band_leaves]
+set resized_leaves 0
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [band_arrivals $leaves] band_mean latest
+  set changed_leaves 0
+  dict for {net at} $latest {
+    if {$at - $band_mean <= 25.0} continue
+    set driver [driver_of [$block findNet $net]]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUFx\w+_ASAP7_75t)_(L|R|SL)$} $master -> size flavour]} continue
+    set index [lsearch -exact $leaf_sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $leaf_sizes]} {
+      puts [format "%s: %.1f ps after the band mean, %s has no larger size" $net [expr {$at - $band_mean}] $master]
+      continue
+    }
+    set larger [lindex $leaf_sizes [expr {$index + 1}]]_$flavour
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    puts [format "%s: %.1f ps after the band mean, %s to %s" $net [expr {$at - $band_mean}] $master $larger]
+    incr changed_leaves
+  }
+  incr resized_leaves $changed_leaves
+  if {!$changed_leaves} break
+}
+lassign [band_arrivals $leaves] band_mean latest
+puts [format "band port registers: %d leaf buffers resized, mean %.1f ps, latest leaf %.1f ps after it" \
+  $resized_leaves $band_mean [expr {[tcl::mathfunc::max {*}[dict values $latest]] - $band_mean}]]
+
 # The nets that a repair makes or changes are timed on placement estimates,
 # which read better than their routes will (on the routed top of run
 # top_route_6, setup at slow was +8.6 ps on placement estimates and -365.3 ps
@@ -375,7 +443,14 @@ report_figures "clock feeds"
 # capacitance, 40 ps on setup and 20 ps on hold, an attempt of run top_eco_1
 # added 4,903 cells, and the detailed route of the 11,492 changed nets began
 # with 57,974 violations.
-repair_design -slew_margin 10 -cap_margin 10
+# The functional constraints hold scan_en at 0, so its buffer tree has no
+# slew in this session, while sign-off checks slew in both modes: six of the
+# 17 pins over the limit in run top_route_7 were on that tree, the worst at
+# 660 ps. The case is lifted for the slew and load repair only.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+report_figures design
 # Setup by sizing first, then with buffers for what is left
 repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -setup_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10

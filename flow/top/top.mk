@@ -192,7 +192,7 @@ TOP_SLICE_FINAL_ODB := build/wpf_slice/final.odb
 TOP_SLICE_NETLIST := build/wpf_slice/final.v
 
 $(TOP_SIGNATURES)/eco.sig: $(TOP_BUILD)/route.odb $(TOP_CORNER_SCRIPTS) flow/top/eco.tcl \
-    flow/top/eco_extract.tcl scripts/check_clock_levels.tcl scripts/flat_timing.tcl FORCE
+    flow/common/extract_session.tcl scripts/check_clock_levels.tcl scripts/flat_timing.tcl FORCE
 	$(call top_signature,$(TOP_VIEW_FILES) $(TOP_SLICE_FINAL_ODB) $(TOP_SLICE_NETLIST))
 
 $(TOP_BUILD)/eco.odb: $(TOP_SIGNATURES)/eco.sig
