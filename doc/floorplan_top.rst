@@ -222,11 +222,11 @@ Power grid
      - top rows
    * - M5
      - 0.12
-     - 10.8 in the spine, 5.4 elsewhere
+     - 10.8, and 5.4 more than 30 um from the spine
      - top regions
    * - M6
      - 0.288
-     - 5.4
+     - 10.8
      - top regions
    * - M7
      - 0.544
@@ -237,11 +237,12 @@ Power grid
      - 5.4
      - whole die, the mesh under the bumps
 
-Pitches are between straps of one net. The band and the north strip have
-twice the spine's M5 straps, because repeaters and transport drivers fill the
-band's top rows at about ten times the top's mean power density, and each
-rail reaches a strap through only two or three cuts on each via level. The spine keeps
-10.8 um on M5, whose vertical tracks carry the tap buses.
+Pitches are between straps of one net. Away from the spine the band and the
+north strip have twice the M5 straps, because repeaters and transport
+drivers fill the band's top rows at about ten times the top's mean power
+density, and each rail reaches a strap through only two or three cuts on
+each via level. Within 30 um of the spine M5 keeps 10.8 um, since its
+vertical tracks carry the tap buses where they turn north.
 
 The slices bring VDD and VSS out as M6 straps. The top's M7 straps cross them
 and join them with vias at a cut pitch of 0.34 x 0.08 um, because the stock

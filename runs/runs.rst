@@ -283,3 +283,12 @@ Runs
      - 6
      - 0 router violations; sign-off DRC clean in 281 of 1,404 windows
      - 88,860 um2 with slices, 66%
+   * - top_route_8
+     - wpf_top
+     - synthesis to detailed route on the views of slice_route_9, with M5 straps doubled in the band up to the spine and M6 doubled everywhere; stopped in detailed route
+     - -55.5 (global route)
+     - -154.7
+     - -8.4 (global route)
+     - 9,447
+     - 9,629 router violations after nine iterations
+     - not recorded

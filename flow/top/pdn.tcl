@@ -26,16 +26,15 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offs
 # BAND STRAPS
 # In top_route_7 the drop peaked at 32 mV where repeaters and transport
 # drivers fill the band's top rows at about ten times the top's mean power
-# density. Each rail meets an M5 strap through two or three cuts a via
-# level, and the rails carry up to 5.4 um to it, so M5 and M6 straps are
-# doubled there. The
-# extra M5 straps stop short of the spine, whose vertical tracks carry the
-# tap buses north, and M6 is used to under a fifth by signals.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 8.1
+# density. The rails there carry up to 5.4 um to an M5 strap, through two or
+# three cuts a via level, so the band gets twice the M5 straps. They stop
+# 30 um short of the spine on either side: doubled up to the spine, with M6
+# doubled as well, the global route ended with 9,447 overflow at the spine's
+# foot, where the tap buses turn north (run top_route_8).
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 8.1 \
-  -number_of_straps 13
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 245.7 \
-  -number_of_straps 13
+  -number_of_straps 10
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 267.3 \
+  -number_of_straps 11
 # M8 and M9 carry no signals, so the mesh is dense: at a 10.8 um pitch it
 # gave 1.7% of the top's drop, about half. The 1.1 um spacing keeps the
 # deck's 1 um rule for wide metal.
