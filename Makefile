@@ -40,7 +40,14 @@ top-signoff: top-final slice-signoff
 	  > build/wpf_top/logs/signoff.log 2>&1
 	@tail -n 3 build/wpf_top/logs/signoff.log
 
-signoff: slice-signoff top-signoff
+# The top is built on the slice's routed views, and no top target starts a
+# slice stage, so the order is spelled out: the slice to its views with the
+# top's synthesis beside it, then the top's flow beside the slice's sign-off,
+# then the top's sign-off.
+signoff:
+	$(MAKE) --no-print-directory -j2 slice-views slice-final top-synth
+	$(MAKE) --no-print-directory -j2 slice-signoff top-final
+	$(MAKE) --no-print-directory top-signoff
 	-$(MAKE) --no-print-directory own-checks
 
 # CI

@@ -74,6 +74,10 @@ $(SLICE_BUILD)/synth.odb: $(SLICE_SYNTH_STAMP)
 	cp $(SLICE_ORFS)/reports/asap7/wpf_slice/base/synth_stat.txt $(SLICE_BUILD)/synth_stat.txt
 	cp $(SLICE_ORFS_RESULTS)/1_synth.odb $@
 
+# The synthesis rule writes the netlist beside the database.
+$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.odb
+	@test -f $@
+
 # FLOORPLAN
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.odb $(SLICE_FLOORPLAN_STAMP)
 	$(call slice_stage,floorplan)
