@@ -292,3 +292,12 @@ Runs
      - 9,447
      - 9,629 router violations after nine iterations
      - not recorded
+   * - slice_eco_2
+     - wpf_slice
+     - ECO stage with the constraints read after the extracted wires, to sign-off, on the route of clean_1
+     - +9.9
+     - 0
+     - -18.5 (49 time_in endpoints)
+     - 0
+     - 0 router violations; sign-off DRC pass
+     - 8,333 um2 cells, 61.6% routed

@@ -2,7 +2,7 @@ source flow/common/corners.tcl
 source flow/slice/plan.tcl
 set sdc constraints/wpf_slice_func.sdc
 set ::clock_tree_built 1
-open_stage build/wpf_slice/route.odb $sdc
+read_db build/wpf_slice/route.odb
 
 set block [ord::get_db_block]
 set eco_dir build/wpf_slice/eco
@@ -44,7 +44,15 @@ proc report_figures {label} {
 }
 
 # BEFORE
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the extracted wires, it
+# picked one that put time_in hold at -31.0 ps where sign-off read -18.5 ps
+# (run slice_eco_2), so it is read after them.
 extract build/wpf_slice/route.odb route
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
 report_figures before
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
   > $reports/eco_before_setup_ends.rpt
@@ -122,6 +130,24 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
   error "the threshold swap removed cells"
 }
 puts "threshold swap: $swapped cells"
+
+# TIME_IN WINDOW
+# Setup at the slow corner against hold at the fast corner for every register
+# behind time_in, both counted from the reference register of the budget.
+set window [open $reports/eco_time_in_window.rpt w]
+puts $window "reference: [join [array names ::clock_arrival::chosen] { }]"
+puts $window [format "%-28s %12s %12s" endpoint "setup slow" "hold fast"]
+set window_slack [dict create]
+foreach {scene delay} {slow max fast min} {
+  foreach path [find_timing_paths -from [get_ports {time_in[*]}] -path_delay $delay -scenes $scene \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    dict set window_slack [get_full_name [get_property $path endpoint]] $delay [get_property $path slack]
+  }
+}
+foreach end [lsort -dictionary [dict keys $window_slack]] {
+  puts $window [format "%-28s %12.1f %12.1f" $end [dict get $window_slack $end max] [dict get $window_slack $end min]]
+}
+close $window
 
 save_stage build/wpf_slice/eco.odb
 report_stage eco
