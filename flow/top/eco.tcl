@@ -476,27 +476,41 @@ if {$unguided} {
 puts "global route done: [elapsed]"
 
 # An ECO detailed route can stop on a pin without an access point
-# (DRT-1231) on a net that was not edited. Those nets lose their wires too,
-# and the route runs once more.
+# (DRT-1231) on a net that was not edited. The router names the pin in its
+# log only, so the log is captured. The nets of that cell lose their wires
+# too, and the route runs again.
 proc route_details {} {
   global reports
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
-}
-if {[catch route_details message]} {
-  puts "detailed route stopped: $message"
-  set again 0
-  foreach word [regexp -all -inline {\S+} $message] {
-    set net [$block findNet [string trim $word {.,;:'"}]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr again
-    }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    return -code error "$message\n$log"
   }
-  if {!$again} {
+}
+for {set attempt 1} {[catch route_details message]} {incr attempt} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {$attempt > 3 || ![llength $pins]} {
     error "detailed route failed: $message"
   }
-  puts "wires removed from $again more nets"
-  route_details
+  set again 0
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route failed on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [routable $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+    puts "detailed route stopped at $pin: wires removed from the nets of its cell"
+  }
+  puts "attempt $attempt: wires removed from $again more nets"
 }
 set unrouted 0
 foreach net [$block getNets] {
