@@ -102,5 +102,21 @@ Also tried, not kept
   10 ps floor and was taken back whole. The time_in hold cells are RVT
   already, the slowest flavour, so it could not reach the worst paths.
 
+- A routed hold repair after the swap (``repair_timing -hold`` with 5 ps
+  of setup margin, the new cells legalized around the locked others, a global
+  route of the changed nets alone and a detailed route around the rest, as
+  in the top's ECO stage), from a copy of the stage at 4 threads. It
+  inserted 27 hold cells and took the hold total at fast from -514.0 to
+  -313.9 ps on estimated wires, with the worst miss (time_now[26],
+  -18.7 ps) left as the window predicts. The global route of the 54 changed
+  nets passed; the detailed route stopped at pin access on a cell that no
+  edit touched, the same pin as in slice_eco_1::
+
+      [ERROR DRT-1231] Pin g_port\[2\].u_queue.g_entry\[3\].u_entry.q\[104\]$_DFF_P_/SE does not have access point
+
+  The error names the pin only in the log, not in the message that the
+  script catches, so the stage could not strip that net and route again.
+  It was not carried further in this run.
+
 Not run here: the own checks, which need the top; the top of clean_1 is built
 on the views of clean_1's slice, not on this one.
