@@ -301,3 +301,21 @@ Runs
      - 0
      - 0 router violations; sign-off DRC pass
      - 8,333 um2 cells, 61.6% routed
+   * - clean_1
+     - wpf_slice
+     - make signoff from an empty build folder on a clean clone: synthesis to sign-off (as slice_route_9)
+     - -12.6
+     - -57.4
+     - -18.5
+     - 0
+     - 0 router violations; sign-off DRC pass
+     - 8,333 um2 cells, 61.6% routed
+   * - top_route_9
+     - wpf_top
+     - clean_1: synthesis to sign-off on clean_1's slice, ECO with route retry; sign-off timing met
+     - +7.3
+     - 0
+     - +3.3
+     - 13
+     - 0 router violations; sign-off DRC pass
+     - 4,964 um2 top cells, 65.9% with slices
