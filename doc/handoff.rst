@@ -8,16 +8,18 @@ block of 381.618 x 357.48 um with its tap pins on the south edge. The
 slice views are handed over as well, because the top's views are built on
 them and the chip's flat analyses need them.
 
-Every figure below names the run it comes from. The current figures come
-from the slice build slice_route_7 and the top build top_route_7 (on
-slice_route_7), and will be replaced from the final runs. The slice views
-are those of slice_route_7. The tree-stage changes that the flow has held
-since (slice_route_8, an experiment timed only) are in no handed-off view.
-Nothing is signed off. The slice's sign-off of slice_route_7 gives SIGNOFF
-OPEN. The top's sign-off of top_route_7 gave SIGNOFF FAIL on one item that
-was not on the pending list when it started, the port skew of the band's
-port registers. That miss has a pending row now, and no whole top sign-off
-has been run since. The misses are listed under `Pending items`_.
+Every figure below names the run it comes from. The views of the current
+hand-off were written from clean_1, the build from an empty folder whose
+slice equals slice_route_9 and whose top is top_route_9. Most figures in
+the sections below still come from slice_route_7 and top_route_7, where
+they name those runs, and were not measured again on clean_1. The run
+records runs/clean_1.rst and runs/slice_eco_2.rst hold the newer sign-off
+figures. Nothing is signed off. The slice's sign-off of clean_1 gives
+SIGNOFF OPEN, and that of slice_eco_2 (the ECO stage that the flow now
+runs, not in the handed-off views) SIGNOFF OPEN with setup met. The top's
+sign-off of top_route_9 gave SIGNOFF FAIL on a stale pending row only:
+every timing item of the top passes. The misses are listed under
+`Pending items`_.
 
 Views
 -----
@@ -668,8 +670,9 @@ Area, SLVT and channels
 Pending items
 -------------
 
-Each open miss of sign-off stands in ``signoff/pending``. A row marked
-``tool:`` is a fault of the check and not of the design.
+Each open miss of sign-off stands in ``signoff/pending`` with its full
+reason. A row marked ``tool:`` is a fault of the check and not of the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -678,71 +681,35 @@ Each open miss of sign-off stands in ``signoff/pending``. A row marked
      - miss and reason
      - run
    * - ``wpf_slice:slack``
-     - setup -79.2 ps at SS on 335 endpoints, from the marked queue to the
-       confirm lanes and entries. The macro gates' row buffers load the net
-       ahead of the free registers after the tree step has balanced the free
-       against the gated branch, which leaves 73 ps between them after
-       routing. Hold -19.8 ps at FF on 42 ``time_in`` endpoints, whose window
-       between SS setup and FF hold is narrower than hold cells allow. Shift
-       hold -15.3 ps at FF on 10 port queue scan inputs and -2.7 ps at TT on
-       1
-     - slice_route_7
+     - hold -18.5 ps at FF on 49 ``time_in`` endpoints, with setup met. The time_now registers hang on the free registers' branch, which shares only the clock port with the port reference, and 12 of the 48 have less setup room than a hold cell costs. Shift hold -2.2 ps at FF on 4 cfg inputs
+     - slice_eco_2
    * - ``wpf_slice:electrical``
-     - slew over 320 ps on 24 pins at SS (12 at TT, 11 at FF), worst
-       359 ps at ``_38972_/B1``
-     - slice_route_7
-   * - ``wpf_slice:clocks``
-     - clock pin slew 66.5 ps at TT on 11 ``time_now`` registers, against
-       60 ps, which the tree step moved onto one early leaf
-     - slice_route_7
-   * - ``wpf_top:slack``
-     - setup -1.6 ps at SS on 1 sequencer endpoint (``active_stage[0]`` to
-       ``remaining[0]``), and shift hold -9.9 ps at FF on 2 ``scan_in[9]``
-       endpoints in ``u_band0``. The ECO stage repairs the func mode only
-     - top_route_7
+     - slew over 320 ps on 13 pins at SS, all on one net whose driver is a BUFx6f SLVT with 35 loads
+     - slice_eco_2
    * - ``wpf_top:clocks``
-     - port skew 55.9 ps at SS against 41.65 ps. 215 of 3,027 port
-       registers lie outside the window around their mean of 530.1 ps
-       (188 at TT, 160 at FF), worst ``u_band0`` ``event_wdata[57]`` at
-       586 ps. The tree stage left them between -12.6 and +26.3 ps at
-       global route, and the spread after detailed route and the ECO stage
-       was not traced
-     - top_route_7
+     - port skew 43.2 ps at SS against 41.65 ps on 26 of 3,027 band port registers, worst early
+     - top_route_9
    * - ``wpf_top:electrical``
-     - slew over 320 ps on 17 pins at SS (11 at TT, 10 at FF), worst
-       660 ps at ``scan_en_buffer_285/A``, a scan enable buffer that the
-       func-mode repairs do not see under case analysis
-     - top_route_7
+     - slew over 320 ps on 23 pins at SS on the scan enable tree, worst 458.5 ps
+     - top_route_9
    * - ``wpf_top:lvs``
-     - ``tool:`` the wells item counts the slices' 1,036 n-wells but none of
-       their taps, although the top GDS holds the slice cell with its 1,919
-       tap cells in four places (``make check-wells`` finds no untapped
-       well). No short is left
-     - top_route_7, taps traced in top_route_6
+     - ``tool:`` the well item counts 1,040 n-wells inside the slices as untapped although the slice GDS holds its tap cells; ``make check-wells`` stands in
+     - top_route_9
    * - ``wpf_top:ir``
-     - 4.63% / 4.58% against 2% at transport drivers under ``u_slice3``
-       (279, 49 um), which the transport placement of top_place_3 gathers in
-       the band's top rows under the slices, where the grid is thin
-     - top_route_7
+     - static drop 3.99% on VDD and 3.68% on VSS against 2%, at a transport driver under u_slice0 between the last doubled band strap and the spine
+     - top_route_9
    * - ``wpf_top:levels``
-     - the slice's sign-off says OPEN, not PASS
-     - slice_route_7
+     - the slice's sign-off says OPEN
+     - clean_1, slice_eco_2
    * - ``flat_timing``
-     - func setup -85.7 ps at slow inside the slices (their own setup miss),
-       hold -26.7 ps at slow and -38.5 ps at fast. At the slice ports only
-       the cfg inputs of ``u_slice1`` and ``u_slice2`` miss hold (-30.2 and
-       -31.8 ps at fast), because the ECO stage clocks those slices later.
-       Shift hold is the same
-     - slice_route_7, top_route_7
+     - flat timing misses, see the run record
+     - clean_1
    * - ``port_budget``
-     - after the one rebudget (port_budget_1) the slice misses ``time_in``
-       hold by 19.8 ps at FF, and flat the cfg inputs of ``u_slice1`` and
-       ``u_slice2`` miss hold by up to 31.8 ps at fast
-     - slice_route_7, top_route_7
+     - the slice misses its time_in hold within the one rebudget
+     - slice_eco_2, clean_1
    * - ``ir_sum``
-     - the slice's 0.33% / 0.32% and the top's 4.63% / 4.58% add up to
-       4.96% / 4.89% against 2.5%
-     - slice_route_7, top_route_7
+     - 4.31% on VDD and 3.97% on VSS against 2.5%
+     - clean_1
 
 Rebuilding from a clean checkout
 --------------------------------

@@ -190,3 +190,9 @@ traced in this run.
 
 The well item stays a 'tool:' row: signoff 1.6d still counts 1,040 n-wells
 inside the slices as untapped.
+
+With the row removed, the slack group alone on the same databases
+(``signoff run signoff/wpf_top.toml --only slack``, 13 minutes at -j 4)::
+
+    PASS  slack        30 of 30 items passed, 761 s
+    SIGNOFF PARTIAL wpf_top (not signed off): 1 passed

@@ -8,65 +8,71 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top after detailed route (run top_route_7)](runs/top_route_7_small.png)
+![wpf_top after detailed route and ECO (run top_route_9)](runs/top_route_9_small.png)
 
-The picture shows `wpf_top` after detailed route (run top_route_7): the four
+The picture shows `wpf_top` after its ECO stage (run top_route_9): the four
 slices in the arms, the spine between the pairs, and the south band under
 them with the tap pins along the south edge.
 
 ## Targets and results
 
-Nothing is signed off. Both levels give SIGNOFF OPEN, with every miss on
-`signoff/pending`, except that the top's sign-off of top_route_7 gave
-SIGNOFF FAIL (23 passed) on one item that was not on that list when the run
-started: port skew at the band's port registers (55.9 ps against 41.65 ps
-at SS), which passed in top_route_6. The row is now on the list, and no
-whole top sign-off has been run since. The slice's sign-off of
-slice_route_7 gives SIGNOFF OPEN (25 passed).
+Nothing is signed off. The figures come from `make signoff` run from an
+empty build folder on a clean clone (run clean_1, runs/clean_1.rst), which
+stopped twice in the top's ECO stage and went on at ac6ef44 after each fix,
+and from one slice change made after it:
 
-The slice figures come from slice_route_7 (slice flow of c5bcd9b, RTL of
-c8d7cf7, sign-off run again on the RTL of 48282fe, which adds only an
-assertion) and the top figures from top_route_7 (flow of e286cd5, on
-slice_route_7). Both were built at 8 threads. The flow at the head of the
-branch also holds the tree-stage changes of slice_route_8, an experiment
-whose timing sign-off is in its record, so a clean `make` builds a slice
-that differs from slice_route_7. The bench figures come from the slice
-sign-off of slice_route_7.
+- slice: slice_eco_2, the routed slice of clean_1 with the ECO stage of
+  a9db6fe, which reads the constraints after the extracted wires. Its
+  sign-off gives SIGNOFF OPEN (25 passed; open: slack, electrical). The
+  slice of clean_1 itself (the flow of ac6ef44) equals slice_route_9.
+- top: top_route_9, the top of clean_1 (flow of ac6ef44), built on the
+  views of clean_1's slice, not on those of slice_eco_2. Its sign-off gave
+  SIGNOFF FAIL, on one line only: every timing item passed, so the pending
+  row on top slack was stale (`nothing fails under the pending row
+  wpf_top:slack`). The row is gone, and the slack group alone, run again on
+  the same databases with the list of 13ff0b3 and later, gives
+  SIGNOFF PARTIAL with the slack group passing (30 of 30 items). The other open items are pending rows.
+- the project's own checks: `make own-checks` at the end of clean_1. The
+  checks up to the slice's scan shift had ended when these figures were
+  written; the rest are marked.
+
+The lock item is N/A in clean_1, since the clone did not lie beside the
+locked limits; `signoff lock` in the working checkout passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, slice_route_7 |
+| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, slice_eco_2 |
 | tap to trigger, no bank contention | at most 10 cycles | 10 | bench `latency` |
 | marked burst latency | reported only | 14 cycles | bench `latency` |
-| mutants killed | sign-off limit | slice 28 of 30, control 16 of 20; top 29 of 30, control 18 of 20 | slice_route_7, top_route_7 |
-| line and branch coverage | 90% | slice 100% lines, 98.6% branches | slice_route_7 |
-| slice cells | about 25,000 | 37,562 synthesized (6 watch entries) | slice_route_7 |
-| slice utilization | 53% | 52.0% placed, 61.6% routed (8,340 um2 of cells) | slice_route_7 |
-| slice die area | at most 21,000 um2 | 20,944 um2 | slice_route_7 |
-| slice setup, SS | met | -79.2 ps on 335 endpoints (marked queue to lanes); -59.5 ps in the experiment slice_route_8 | slice_route_7 |
-| slice hold, FF | met | -19.8 ps on 42 endpoints at time_in; shift -15.3 ps on 10 | slice_route_7 |
-| slice slew and clock pin slew | Liberty, 60 ps on clocks | 24 pins over at SS (worst 359 ps); clock pins 66.5 ps on 11 | slice_route_7 |
-| slice routing, DRC, LVS, structure, port skew | clean | pass | slice_route_7 |
-| slice power | estimate | 32.1 mW (81.8 mW before the macro clock gates) | slice_route_7 |
-| slice static IR drop | 0.5% | 0.33% VDD, 0.32% VSS | slice_route_7 |
-| top setup, SS | met | -1.6 ps on 1 sequencer endpoint (-365.3 ps in top_route_6) | top_route_7 |
-| top hold | met | func met; shift -9.9 ps at FF on 2 scan_in[9] endpoints | top_route_7 |
-| top slew | Liberty | 17 pins over at SS, worst 660 ps on the scan enable tree (2,018 in top_route_6) | top_route_7 |
-| top routing | clean | pass, 0 router violations (51 in top_route_6) | top_route_7 |
-| top DRC | clean | pass in 281 of 1,404 windows | top_route_7 |
-| top LVS | clean | no short; well item a tool fault, `make check-wells` finds no untapped well | top_route_7 |
-| top clocks | sign-off window, 60 ps clock pin slew | clock pin slew passes; port skew 55.9 ps at SS on 215 of 3,027 port registers against 41.65 ps | top_route_7 |
-| top static IR drop | 2% | 4.63% VDD, 4.58% VSS at transport drivers under u_slice3 (3.35% and 3.38% in top_route_6) | top_route_7 |
-| top power | estimate | 180.8 mW with the four slices | top_route_7 |
-| static IR drop, sum of levels | 2.5% per rail | 4.96% VDD, 4.89% VSS | `make check-ir-sum` |
-| flat timing, both levels and modes | met | func setup -85.7 ps at slow inside the slices; hold -26.7 ps at slow and -38.5 ps at fast, ports of slices 1 and 2 on cfg inputs -30 ps at fast | `make flat-timing` |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +13.4, +24.0, +23.8, +13.3 ps at slow and +13.7, +3.9, +5.4, +15.2 ps at fast | `make check-clock-levels` |
-| channels between slices | at most 12 um | 4.08 um | `make check-channels` |
-| SLVT share | at most 32% of cells | 6.52% chip, 5.47% top | `make check-slvt` |
-| south-edge pin order | interface document | 2,977 pins in order | `make pin-order` |
-| scan port false paths | proved | proof passes on the final netlists | `make check-scan-inputs` |
-| scan shift, all chains | every chain flushes | no mismatch on the routed netlists of both levels (13 chains) | `make scan-shift`, slice_route_7 and top_route_7 |
-| four-state reset | no unknown control output | pass | `make xcheck` |
+| mutants killed | sign-off limit | slice 28 of 30, control 16 of 20; top 29 of 30, control 18 of 20 | slice_eco_2, top_route_9 |
+| line and branch coverage | 90% | slice 100% lines, 98.6% branches | slice_eco_2 |
+| slice cells | about 25,000 | 37,562 synthesized (6 watch entries) | clean_1 |
+| slice utilization | 53% | 52.0% placed, 61.6% routed (8,333 um2 of cells) | slice_eco_2 |
+| slice die area | at most 21,000 um2 | 20,944 um2 | slice_eco_2 |
+| slice setup, SS | met | +9.9 ps (-12.6 ps on 13 time_in endpoints in clean_1) | slice_eco_2 |
+| slice hold, FF | met | -18.5 ps on 49 time_in endpoints; shift -2.2 ps on 4 cfg inputs | slice_eco_2 |
+| slice slew and clock pin slew | Liberty, 60 ps on clocks | 13 pins over at SS on one net (worst 352 ps); clock pins pass (53.9 ps) | slice_eco_2 |
+| slice routing, DRC, LVS, structure, port skew | clean | pass (port skew 28.7 ps) | slice_eco_2 |
+| slice power | estimate | 32.0 mW | slice_eco_2 |
+| slice static IR drop | 0.5% | 0.33% VDD (2.3 mV) | slice_eco_2 |
+| top setup, SS | met | +7.3 ps (-1.6 ps in top_route_7) | top_route_9 |
+| top hold, func and shift | met | +3.3 ps at FF in both modes (shift -9.9 ps in top_route_7) | top_route_9 |
+| top slew | Liberty | 23 pins over at SS, worst 458.5 ps on the scan enable tree | top_route_9 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO | top_route_9 |
+| top DRC | clean | pass | top_route_9 |
+| top LVS | clean | no short; the well item is a tool fault, `make check-wells` not reached in clean_1 when this was written (no untapped well on top_route_7) | top_route_9 |
+| top clocks | sign-off window, 60 ps clock pin slew | clock pin slew passes; port skew 43.2 ps at SS on 26 of 3,027 port registers against 41.65 ps | top_route_9 |
+| top static IR drop | 2% | 3.99% VDD, 3.68% VSS, at a transport driver under u_slice0 (4.63% in top_route_7) | top_route_9 |
+| top power | estimate | 181.0 mW with the four slices | top_route_9 |
+| static IR drop, sum of levels | 2.5% per rail | 4.31% VDD, 3.97% VSS | `make check-ir-sum`, clean_1 |
+| flat timing, both levels and modes | met | func setup -7.4 ps at slow inside the levels; hold -32.4 ps at slow and -48.5 ps at fast, at the slice ports only the cfg inputs of slices 1 and 2 (-29.8 and -21.2 ps at fast) | `make flat-timing`, clean_1 |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +18.2, +26.0, +26.2, +17.2 ps at slow and +14.9, +8.2, +9.1, +14.3 ps at fast | `make check-clock-levels`, clean_1 |
+| channels between slices | at most 12 um | pass | `make check-channels`, clean_1 |
+| SLVT share | at most 32% of cells | 6.56% chip, 5.31% top, 6.77% slice | `make check-slvt`, clean_1 |
+| south-edge pin order | interface document | not reached in clean_1 when this was written; 2,977 pins in order on top_route_7 | `make pin-order` |
+| scan port false paths | proved | not reached in clean_1 when this was written; passed on the netlists of top_route_7 | `make check-scan-inputs` |
+| scan shift, all chains | every chain flushes | slice: every chain shifts 256 bits through (clean_1); the top's chains were still running when this was written (passed on top_route_7) | `make scan-shift` |
+| four-state reset | no unknown control output | pass | `make xcheck`, clean_1 |
 
 ## What is closed and what is open
 
@@ -89,52 +95,63 @@ Closed:
 - specification, interface, design review table and reference model
 - full-size RTL of both levels, with the bench passing every run, and
   mutants and coverage in CI
-- both levels built to GDS by `make`, the top with the routed slice GDS in
-  its four places, and a scripted ECO stage on the routed top
-- at the slice: DRC, LVS, routing, equivalence, crossings, port skew, the
-  gate-level bench, IR drop and the die-area goal pass
-- at the top: routing, DRC, the gate-level bench, equivalence, structure,
-  the RTL comparison, crossings, power, macros and clock pin slew pass
+- both levels built to GDS from an empty build folder by `make signoff`
+  (clean_1), the top with the routed slice GDS in its four places, and
+  scripted ECO stages on the routed slice and the routed top
+- at the slice: setup, DRC, LVS, routing, equivalence, crossings, port
+  skew, clock pin slew, the gate-level bench, IR drop and the die-area goal
+  pass (slice_eco_2)
+- at the top: setup and hold in both modes at every corner, routing, DRC,
+  the gate-level bench, equivalence, structure, the RTL comparison,
+  crossings, power, macros, grid and clock pin slew pass (top_route_9)
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
   pin order, the scan-port proof, the four-state check and the top's
   n-wells (`make check-wells`, standing in for sign-off's well item, which
   does not count the slices' taps and stays open as a tool fault)
-- hand-off views and their read-back (`make handoff`), run on the
-  databases of slice_route_7 and top_route_7 (doc/handoff.rst); no release
-  has been made
+- hand-off views and their read-back (`make handoff`); doc/handoff.rst
+  still quotes slice_route_7 and top_route_7 where it says so. No release
+  has been made: the release bars allow nothing open.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-- slice setup -79.2 ps: in slice_route_7 the macro gates' row buffers loaded
-  the free registers' tree root after the free and gated branches were
-  balanced. The tree-stage fix of slice_route_8 took it to -59.5 ps, and
-  what is left is the marked queue's read-slot path. Two attempts since the
-  gates (slice_route_7, slice_route_8); before them slice_route_1 to
-  slice_route_6 worked the earlier paths down to -22.6 ps.
-- slice hold at time_in (-19.8 ps at FF), whose window between SS setup and
-  FF hold is narrower than hold cells allow. Attempts: the port reference
-  taken from the routed clock and the port registers hung again on the
-  first global route (slice_route_3), the time_now registers clocked early
-  (slice_route_7), a leaf load limit (slice_route_8, -18.5 ps).
-- slice slew (24 pins) and clock pin slew (66.5 ps on 11 pins, which passes
-  in slice_route_8)
-- top port skew (55.9 ps at SS on 215 band port registers, passing in
-  top_route_6), not yet traced
-- top setup (-1.6 ps), top shift hold (-9.9 ps at FF) and top slew on the
-  scan enable tree: the ECO stage repairs the func mode only, and the func
-  constraints hold `scan_en` at 0. Attempts: placement repair
-  (top_route_6), transport planning (top_place_3), the ECO stage
-  (top_route_7).
-- static IR drop at the top (4.63%) and the sum of the levels: the slices
-  now draw 32.1 mW each, and the top's worst point moved to the transport
-  drivers that placement now pulls under u_slice3. Attempts: the grid of
-  top_ir_1 (top_route_6), the macro clock gates (slice_route_7), the
-  transport placement (top_route_7).
-- flat timing: the slices' own setup and hold misses, and hold at the cfg
-  inputs of slices 1 and 2 (-30 ps at fast), whose clock the ECO stage set
-  later than the others
+- slice hold at time_in, -18.5 ps at FF on 49 endpoints (setup met). The
+  time_now registers hang on the free registers' branch, which shares only
+  the clock port with the port reference, and 12 of the 48 have less setup
+  room than a hold cell costs (runs/slice_eco_2.rst). Attempts: the port
+  reference taken from the routed clock and the port registers hung again
+  (slice_route_3), the time_now registers clocked early (slice_route_7), a
+  leaf load limit (slice_route_8), the ECO stage's constraints read after
+  the extracted wires and a routed hold repair (slice_eco_2, stopped at
+  DRT-1231). Shift hold -2.2 ps at FF on 4 cfg inputs rides with it.
+- slice slew, 13 pins at SS on one net whose driver is a BUFx6f SLVT with
+  35 loads. Attempts: repair at every flow stage, a sizing and buffering
+  ECO that did not route (slice_eco_1), a threshold swap of the driver
+  (slice_eco_2, nothing to swap). The net has to be split.
+- top slew, 23 pins at SS on the scan enable tree (worst 458.5 ps).
+  Attempts: placement repair (top_route_6), the ECO stage in func mode
+  (top_route_7), the ECO stage with the scan enable case lifted
+  (top_route_9), which still counted 26 pins over on its own estimates.
+- top port skew, 43.2 ps at SS on 26 of 3,027 band port registers against
+  41.65 ps. Attempts: port registers hung at the tree stage (passing in
+  top_route_6, 55.9 ps in top_route_7), band leaf buffers resized in the
+  ECO stage (clean_1: no gain, and the repair after it stopped, so it was
+  taken out), the clock feeds and repairs of top_route_9 (43.2 ps).
+- static IR drop at the top, 3.99% VDD and 3.68% VSS against 2%, and so the
+  sum of the levels (4.31% and 3.97% against 2.5%). The worst point is a
+  transport driver under u_slice0 in the gap between the last doubled band
+  strap and the spine. Attempts: the grid of top_ir_1 (top_route_6), the
+  transport placement (top_route_7), band straps doubled up to the spine
+  (top_route_8, 9,447 global-route overflow), band straps doubled short of
+  the spine (top_route_9, 4.63% to 3.99%).
+- flat timing: setup -7.4 ps at slow and hold -48.5 ps at fast inside the
+  levels, not traced in clean_1, and hold at the cfg inputs of slices 1 and
+  2 (-29.8 and -21.2 ps at fast). Flat time_in hold passes in every
+  instance (+43.0 ps or more at fast).
 - the top's levels check waits for a slice that passes
+- the well item of the top's LVS: a tool fault (signoff 1.6d still counts
+  1,040 n-wells inside the slices as untapped); `make check-wells` stands
+  in
 - a credit rotation that starves ports under full log saturation, found by
   the mutant work (runs/mutants_2.rst); slice mutant 100 and top mutant 28
   survive without a better test
