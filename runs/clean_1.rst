@@ -196,3 +196,30 @@ With the row removed, the slack group alone on the same databases
 
     PASS  slack        30 of 30 items passed, 761 s
     SIGNOFF PARTIAL wpf_top (not signed off): 1 passed
+
+Own checks and hand-off
+-----------------------
+
+``make own-checks`` at the end of the run, as far as it had come when this
+record was written::
+
+    PASS: tap_ready, trace_valid, trig_out, reg_ack and scan_out are known from reset to the end
+    PASS: SLVT at most 32% of cells at every level
+    PASS: slice pairs at most 12.0 um apart, no overlap, slices 0 and 1 R0, slices 2 and 3 MY
+    FAIL: the drops of the two levels add up to more than 2.5% on a rail
+    PASS: every slice mean within 41.7 ps of the top's at the slow corner
+    PASS: every slice mean within 41.7 ps of the top's at the fast corner
+    FAIL: flat func at slow: setup WNS -7.4 ps, hold WNS -32.4 ps
+    FAIL: flat func at fast: setup WNS 207.5 ps, hold WNS -48.5 ps
+    PASS: every chain of wpf_slice shift 256 bits through with their netlist length and inversions
+
+The top's scan shift, the pin order, the scan-port proof and the well check
+had not ended by then and are not recorded here.
+
+``make handoff HANDOFF_RUN="clean_1 (slice as slice_route_9, top_route_9)"``
+wrote and read back all 28 views in the clone::
+
+    build/handoff/MANIFEST.tsv: 28 views of run clean_1 (slice as slice_route_9, top_route_9) at ac6ef447ab48 (modified tree)
+
+The tree counts as modified because the sign-off runs had written their
+figures into the clone's runs/signoff.csv; no script or source differed.
