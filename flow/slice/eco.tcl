@@ -131,6 +131,174 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 }
 puts "threshold swap: $swapped cells"
 
+# ROUTED REPAIR
+# What the swap cannot reach is mended by new cells on the extracted wires:
+# one net whose 35 loads saw 352 ps of slew at SS (its driver, a BUFx6f
+# SLVT, has no stronger flavour), and hold. The repairs time their new nets
+# on placement estimates. The new and resized cells are legalized around
+# every other placed cell, and only the nets they change are routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc routable {net} {
+  expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
+}
+
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[routable $net]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+report_figures "slew repair"
+repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_percent 2
+report_figures "hold repair"
+
+# Shift mode holds scan_en at 1, where the flops' data pins keep a longer
+# hold than in the main mode: sign-off's shift mode missed hold by 2.2 ps at
+# FF on four cfg inputs that the main mode passes (run slice_eco_2). The
+# shift constraints are read for a hold repair of their own, and the main
+# mode is read again after it. With both corners loaded the reference
+# register differs from sign-off's, which reads one corner a session: this
+# session read +3.5 ps on those paths where sign-off read -2.2 ps, so the
+# repair keeps 8 ps.
+read_sdc constraints/wpf_slice_shift.sdc
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+report_figures "shift hold repair (shift mode)"
+read_sdc $sdc
+report_figures "shift hold repair"
+
+set new_cells 0
+set resized_cells 0
+set locked {}
+set edited [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr new_cells
+    dict set edited $name 1
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized_cells
+    dict set edited $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "cells: $new_cells new, $resized_cells resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# A net is routed again when its pins changed, or when a cell on it was
+# added, resized or moved.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $edited $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [routable $net]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![routable $net]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+puts "nets to route again: [dict size $changed]"
+
+# Layers and adjustment as in the global route stage
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.15
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  grt::add_net_to_route $net
+}
+global_route -allow_congestion -verbose -congestion_report_file $reports/eco_congestion.rpt
+
+# An ECO detailed route can stop on a pin without an access point
+# (DRT-1231), on a net that was not edited: slice_eco_2 stopped so on a port
+# queue register's SE pin. The router names the pin in its log only, so the
+# log is captured. The nets of that cell lose their wires too, and the route
+# runs again.
+proc route_details {} {
+  global reports
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    return -code error "$message\n$log"
+  }
+}
+for {set attempt 1} {[catch route_details message]} {incr attempt} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {$attempt > 3 || ![llength $pins]} {
+    error "detailed route failed: $message"
+  }
+  set again 0
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route failed on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [routable $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+    puts "detailed route stopped at $pin: wires removed from the nets of its cell"
+  }
+  puts "attempt $attempt: wires removed from $again more nets"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[routable $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires after the detailed route"
+}
+set source [open $reports/eco_drc.rpt]
+puts "router violations after the ECO: [regexp -all -line {^violation type:} [read $source]]"
+close $source
+global_connect
+save_stage build/wpf_slice/eco.odb
+
+# AFTER
+extract build/wpf_slice/eco.odb eco
+read_sdc $sdc
+report_figures after
+
 # TIME_IN WINDOW
 # Setup at the slow corner against hold at the fast corner for every register
 # behind time_in, both counted from the reference register of the budget.
@@ -148,6 +316,4 @@ foreach end [lsort -dictionary [dict keys $window_slack]] {
   puts $window [format "%-28s %12.1f %12.1f" $end [dict get $window_slack $end max] [dict get $window_slack $end min]]
 }
 close $window
-
-save_stage build/wpf_slice/eco.odb
 report_stage eco
