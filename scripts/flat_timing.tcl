@@ -92,14 +92,13 @@ foreach instance $slices {
   }
 }
 
-# signoff writes a flat layout's names with | as the divider, so the reader
-# is given each file's own divider and set back afterwards.
+# The reader takes each file's divider from its header. signoff writes the
+# top with | as the divider and / inside the flat names, which the netlist
+# holds as escaped identifiers. With the session's divider switched to | for
+# the read, those names were not found, and in run clean_1 313,269 lines of
+# the top's parasitics went unread without an error.
 proc read_parasitics {file args} {
-  set line [exec grep -m1 {^\*DIVIDER} $file]
-  sta::set_path_divider [lindex $line 1]
-  set code [catch {read_spef {*}$args $file} message]
-  sta::set_path_divider /
-  if {$code} {
+  if {[catch {read_spef {*}$args $file} message]} {
     fail "cannot read $file: $message"
   }
 }
@@ -109,13 +108,86 @@ foreach instance $slices {
   read_parasitics $slice_spef -path $instance
 }
 
+# Every driven net must be annotated. The tree's dummy loads drive nothing,
+# and they are the only drivers allowed without parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "the parasitic annotation report has no count of unannotated drivers"
+}
+set missing 0
+foreach line [split $annotation "\n"] {
+  set name [lindex [string trim $line] 0]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "unannotated driver $name is not a pin or port of the design"
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr missing
+  }
+}
+if {$missing} {
+  fail "$missing driven nets have no parasitics ($unannotated unannotated drivers in all)"
+}
+puts "parasitics: every driven net annotated ($unannotated drivers without loads left out)"
+
 # CONSTRAINTS
 # The top SDC is read as signoff reads it, with the tree built and every
 # clock propagated. The macros inside the slices get the derate of the slice
 # SDC, since they have typical views only.
+# The top's port budgets count from the register nearest the mean clock
+# arrival, which the SDC picks when it is read. Flat, the slices' 49,000
+# registers join that mean, and the reference moved to a slice register
+# about 45 ps later at slow (run clean_1), which is not the top's budget.
+# Each budget therefore counts from the register that the top's own
+# sign-off picked at that mode and corner, as its constraints record it.
+# The clock level check reads no port budget, and the top's ECO stage runs
+# it before any sign-off, so it keeps the SDC's own reference.
+set flat_sdc $sdc
+if {![info exists ::flat_load_only]} {
+  set effective $top_run/timing/$mode/$stem/effective.sdc
+  if {![file readable $effective]} {
+    fail "missing $effective (the top must be signed off first)"
+  }
+  set handle [open $effective]
+  set recorded [read $handle]
+  close $handle
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set calls [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text]
+  if {![llength $calls]} {
+    fail "$sdc sets no port budget from the mean arrival"
+  }
+  foreach {call clock} $calls {
+    set pattern [format {-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+    if {![regexp -- $pattern $recorded -> reference]} {
+      fail "$effective records no reference register for $clock"
+    }
+    # The flat netlist keeps the top's hierarchy in escaped names.
+    set slash [string last / $reference]
+    set escaped [string map {/ \\/} [string range $reference 0 [expr {$slash - 1}]]][string range $reference $slash end]
+    if {![llength [get_pins -quiet $escaped]]} {
+      fail "the reference register $reference of $clock is not in the flat netlist"
+    }
+    puts "port budgets of $clock count from $reference"
+    set text [string map [list $call [format {[list -clock %s -reference_pin [get_pins {%s}]]} $clock $escaped]] $text]
+  }
+  set flat_sdc $out/wpf_top_${mode}_$corner.sdc
+  file mkdir $out
+  set handle [open $flat_sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
 set ::clock_tree_built 1
-if {[catch {source $sdc} message]} {
-  fail "$sdc: $message"
+if {[catch {source $flat_sdc} message]} {
+  fail "$flat_sdc: $message"
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {

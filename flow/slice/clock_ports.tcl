@@ -148,7 +148,6 @@ proc hang_port_registers {block port_window {early_ports ""} {early 0.0}} {
   # (run slice_route_7).
   set leaf_limit 14
   set moved 0
-  set stranded [dict create]
   foreach flop $port_flops {
     set target $mean
     set window $port_window
@@ -179,7 +178,6 @@ proc hang_port_registers {block port_window {early_ports ""} {early 0.0}} {
       set leaf_at [arrival [clock_pin [$sink getInst]] slow]
       if {$leaf_at eq "" || $leaf_at < $earliest || $leaf_at > $latest} continue
       if {abs($leaf_at - $target) >= abs($at - $target)} continue
-      if {[dict exists $early_flops [$flop getName]] && abs($leaf_at - $target) > $window} continue
       set cost [expr {abs($leaf_at - $target) + $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -188,9 +186,6 @@ proc hang_port_registers {block port_window {early_ports ""} {early 0.0}} {
     }
     if {$best eq ""} {
       puts "port register [$flop getName] at [format %.1f $at] ps: no leaf net near it"
-      if {[dict exists $early_flops [$flop getName]]} {
-        dict lappend stranded [[$clock_iterm getNet] getName] $flop
-      }
       continue
     }
     $clock_iterm disconnect
@@ -199,95 +194,4 @@ proc hang_port_registers {block port_window {early_ports ""} {early 0.0}} {
     puts "port register [$flop getName] at [format %.1f $at] ps moved to [$best getName]: [format %.1f [arrival [clock_pin $flop] slow]] ps"
   }
   puts "port registers moved to another leaf: $moved"
-  dict for {name flops} $stranded {
-    early_leaf $block [$block findNet $name] $flops [expr {$mean - $early}] [expr {$port_window / 3}]
-  }
-}
-
-# EARLY LEAVES
-# No leaf of the tree lies as early as the time_in registers' aim: in
-# clean_1 every one of them was hung between 1 and 13 ps after the mean at
-# the tree stage, and sign-off then found them 40 ps after the reference
-# register at FF, 18.5 ps short of hold, with 7 hold buffers in front of the
-# worst. A hold buffer there costs 2.5 times its hold gain in setup at SS,
-# and a clock stage taken out costs only 1.3 times. The registers of one
-# leaf that found no earlier leaf therefore get a leaf buffer of their own,
-# fed from the tree above their old leaf, at the level and buffer size that
-# bring their mean arrival at slow closest to the aim.
-proc early_leaf {block leaf flops target window} {
-  set chain {}
-  set net $leaf
-  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set net [[$driver findITerm A] getNet]
-    lappend chain $net
-  }
-  if {[llength $chain] < 2} {
-    puts "early leaf for [$leaf getName]: no tree above it"
-    return
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] early_leaf_[$leaf getId]]
-  set out [odb::dbNet_create $block [$buffer getName]_out]
-  $out setSigType CLOCK
-  [$buffer findITerm Y] connect $out
-  set xs 0
-  set ys 0
-  foreach flop $flops {
-    lassign [centre [$flop getBBox]] x y
-    incr xs $x
-    incr ys $y
-    set iterm [$flop findITerm CLK]
-    $iterm disconnect
-    $iterm connect $out
-  }
-  set x [expr {$xs / [llength $flops]}]
-  set y [expr {$ys / [llength $flops]}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-
-  # Level 0, the old leaf's own input, would make a sibling of that leaf, so
-  # the search starts one level higher. One level is a whole clock stage,
-  # about 40 ps at slow, twice the window, so at the first level that is
-  # early enough the weaker buffers are tried as well, and the closest to
-  # the aim is kept.
-  set input [$buffer findITerm A]
-  set best ""
-  set best_error 1e30
-  for {set level 1} {$level < [llength $chain]} {incr level} {
-    set masters [list BUFx8_ASAP7_75t_L]
-    set early_enough 0
-    for {set index 0} {$index < [llength $masters]} {incr index} {
-      set master [lindex $masters $index]
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      if {[$input getNet] ne "NULL"} { $input disconnect }
-      $input connect [lindex $chain $level]
-      estimate_parasitics -placement
-      set total 0.0
-      foreach flop $flops { set total [expr {$total + [arrival [clock_pin $flop] slow]}] }
-      set at [expr {$total / [llength $flops]}]
-      puts [format "early leaf [$buffer getName], %d registers, %s %d levels above [$leaf getName]: %.1f ps against %.1f" \
-        [llength $flops] $master $level $at $target]
-      if {abs($at - $target) < $best_error} {
-        set best_error [expr {abs($at - $target)}]
-        set best [list $level $master]
-      }
-      if {$index == 0 && $at <= $target + $window} {
-        set early_enough 1
-        lappend masters BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
-      }
-    }
-    if {$early_enough} break
-  }
-  lassign $best level master
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  $input disconnect
-  $input connect [lindex $chain $level]
-  puts "early leaf [$buffer getName]: $master, $level levels above [$leaf getName]"
-
-  # A leaf left without sinks goes.
-  if {[llength [$leaf getITerms]] <= 1} {
-    set driver [driver_of $leaf]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $leaf
-  }
-  estimate_parasitics -placement
 }

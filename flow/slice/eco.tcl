@@ -132,11 +132,16 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 puts "threshold swap: $swapped cells"
 
 # ROUTED REPAIR
-# What the swap cannot reach is mended by new cells on the extracted wires:
-# one net whose 35 loads saw 352 ps of slew at SS (its driver, a BUFx6f
-# SLVT, has no stronger flavour), and hold. The repairs time their new nets
-# on placement estimates. The new and resized cells are legalized around
-# every other placed cell, and only the nets they change are routed again.
+# What the swap cannot reach is hold: the time_in window, shift mode, and
+# the margin that the slice needs inside the top. Hold cells are added on
+# the extracted wires, legalized around every other placed cell, and only
+# the nets they change are routed again. The result is kept only if the
+# route ends clean, and the swapped database stands otherwise. A slew repair
+# here (repair_design) put a repeater on a 120 um net across the bank row,
+# and the route of that attempt stopped improving at 238 violations, most
+# of them on the repeater's new net.
+save_stage build/wpf_slice/eco_swapped.odb
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -164,9 +169,10 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-report_figures "slew repair"
-repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_percent 2
+# Hold keeps 6 ps for the slice inside the top: flat at FF, with the top's
+# clock feed at the slice's clock pin, hold inside the slices of run
+# top_route_9 was 4.8 ps short on paths that the slice alone passed.
+repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 2
 report_figures "hold repair"
 
 # Shift mode holds scan_en at 1, where the flops' data pins keep a longer
@@ -289,15 +295,24 @@ if {$unrouted} {
   error "$unrouted nets have no wires after the detailed route"
 }
 set source [open $reports/eco_drc.rpt]
-puts "router violations after the ECO: [regexp -all -line {^violation type:} [read $source]]"
+set violations [regexp -all -line {^violation type:} [read $source]]
 close $source
+puts "router violations after the ECO: $violations"
 global_connect
-save_stage build/wpf_slice/eco.odb
+save_stage build/wpf_slice/eco_repaired.odb
+if {$violations == 0} {
+  file rename -force build/wpf_slice/eco_repaired.odb build/wpf_slice/eco.odb
+  puts "routed repair kept"
 
-# AFTER
-extract build/wpf_slice/eco.odb eco
-read_sdc $sdc
-report_figures after
+  # AFTER
+  extract build/wpf_slice/eco.odb eco
+  read_sdc $sdc
+  report_figures after
+} else {
+  file rename -force build/wpf_slice/eco_swapped.odb build/wpf_slice/eco.odb
+  puts "routed repair not kept: the swapped database stands, and the reports below time the repaired one"
+}
+file delete build/wpf_slice/eco_swapped.odb build/wpf_slice/eco_repaired.odb
 
 # TIME_IN WINDOW
 # Setup at the slow corner against hold at the fast corner for every register
