@@ -606,7 +606,13 @@ report_stage cts_before_repair
 # so slew and capacitance keep 20% in hand for the routed wires. Hold repair
 # that runs out of buffers (RSZ-0060) leaves its misses to the reports,
 # rather than stopping the stage.
+# The main mode holds scan_en at 0, and repair_design leaves a constant net
+# alone, so the case is lifted for it: in run top_route_9, 23 pins of the
+# enable tree missed the slew limit in sign-off's shift mode, the worst at
+# 458.5 ps.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 # Setup keeps 40 ps in hand: from this stage to sign-off on the routed
 # parasitics run top_route_1 lost 71 ps on the transport-to-slice paths.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -hold_margin 10

@@ -27,14 +27,16 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offs
 # In top_route_7 the drop peaked at 32 mV where repeaters and transport
 # drivers fill the band's top rows at about ten times the top's mean power
 # density. The rails there carry up to 5.4 um to an M5 strap, through two or
-# three cuts a via level, so the band gets twice the M5 straps. They stop
-# 30 um short of the spine on either side: doubled up to the spine, with M6
-# doubled as well, the global route ended with 9,447 overflow at the spine's
-# foot, where the tap buses turn north (run top_route_8).
+# three cuts a via level, so the band gets twice the M5 straps. Doubled up
+# to the spine, with M6 doubled as well, the global route ended with 9,447
+# overflow at the spine's foot, where the tap buses turn north (run
+# top_route_8). Stopped 30 um short of the spine, they left the worst drop
+# of run top_route_9 in that gap, at a transport driver 11 um east of the
+# last strap. They now stop about 20 um short of the spine, with M6 as it is.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 8.1 \
-  -number_of_straps 10
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 267.3 \
-  -number_of_straps 11
+  -number_of_straps 12
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 256.5 \
+  -number_of_straps 12
 # M8 and M9 carry no signals, so the mesh is dense: at a 10.8 um pitch it
 # gave 1.7% of the top's drop, about half. The 1.1 um spacing keeps the
 # deck's 1 um rule for wide metal.

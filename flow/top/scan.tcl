@@ -306,6 +306,7 @@ global_connect
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set trunk_master [$db findMaster BUFx8_ASAP7_75t_L]
 set tree_buffers 0
+set max_span [expr {40 * $dbu}]
 
 proc centre {iterms} {
   set xs 0
@@ -348,17 +349,24 @@ proc drive {master loads} {
   return [$buffer findITerm A]
 }
 
+# A group also splits while it spans more than 40 um: the transport
+# registers stand far apart along their runs, and in run top_route_9 a leaf
+# of 32 of them gave their SE pins up to 432 ps of slew at SS against 320.
 proc split_tree {loads depth} {
-  global leaf_master trunk_master
-  if {[llength $loads] <= 32} {
-    return [list [drive $leaf_master $loads]]
-  }
-  set axis [expr {$depth % 2 == 0 ? 1 : 2}]
+  global leaf_master trunk_master max_span
   set ranked {}
   foreach iterm $loads {
     set box [[$iterm getInst] getBBox]
     lappend ranked [list $iterm [$box xMin] [$box yMin]]
   }
+  set xs [lmap item $ranked {lindex $item 1}]
+  set ys [lmap item $ranked {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 32 && $width + $height <= $max_span || [llength $loads] == 1} {
+    return [list [drive $leaf_master $loads]]
+  }
+  set axis [expr {[llength $loads] <= 32 ? ($width >= $height ? 1 : 2) : ($depth % 2 == 0 ? 1 : 2)}]
   set ranked [lsort -integer -index $axis $ranked]
   set half [expr {[llength $ranked] / 2}]
   set inputs {}
