@@ -33,7 +33,9 @@ parsed fails, as does one whose tool crashes or times out. Scratch files go to
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - flat setup and hold in func and shift at slow and fast, port slack of
-       every slice instance by port group
+       every slice instance by port group; every driver with loads
+       annotated, and the top's port budgets counted from the register that
+       the top's sign-off picked (flat_1)
    * - ``scan-shift``
      - ``scripts/scan_shift/run.py``
      - 256 bits shifted through every chain with the length and inversions
@@ -97,6 +99,10 @@ runs of both (each check run on its own target):
 
 Seen to fail
 ------------
+
+flat-timing, on the sign-off runs of clean_1 and top_route_9 with the old
+divider switch put back into a scratch copy: the annotation check fails
+with 50,827 drivers that lack parasitics (run flat_1).
 
 check-scan-inputs, on the 27 netlist pairs in ``tests/cases/scan_inputs/``
 (``make check-scan-inputs-cases``, also in CI): the good pair passes and

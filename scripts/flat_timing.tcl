@@ -113,7 +113,8 @@ foreach instance $slices {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "the parasitic annotation report has no count of unannotated drivers"
 }
 set missing 0
@@ -133,7 +134,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {$missing} {
-  fail "$missing driven nets have no parasitics ($unannotated unannotated drivers in all)"
+  fail "$missing drivers with loads lack parasitics in full or in part ($unannotated unannotated and $partial partially annotated drivers reported)"
 }
 puts "parasitics: every driven net annotated ($unannotated drivers without loads left out)"
 
