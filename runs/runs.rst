@@ -319,3 +319,30 @@ Runs
      - 13
      - 0 router violations; sign-off DRC pass
      - 4,964 um2 top cells, 65.9% with slices
+   * - slice_route_10
+     - wpf_slice
+     - tree stage with early leaves for the time_in registers, stopped in the global route stage (DPL-0033 on its own new buffers)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+   * - slice_eco_3
+     - wpf_slice
+     - ECO stage with a routed hold repair on the route of clean_1, not kept (230 router violations), to sign-off; the slice equals slice_eco_2
+     - +10.1 (stage); sign-off as slice_eco_2
+     - 0
+     - -18.5 (49 time_in endpoints)
+     - 0
+     - 0 router violations in the kept database; sign-off DRC pass
+     - 8,333 um2 cells, 61.6% routed
+   * - flat_1
+     - both
+     - flat timing of clean_1 and top_route_9 with the top's parasitics read in full
+     - -2.3 (func, slow)
+     - -2.3
+     - -4.8 (fast, inside the slices)
+     - not applicable
+     - not applicable
+     - not applicable
