@@ -54,7 +54,8 @@ slice_eco_2, and its sign-off gives the same figures::
         fail hold/shift/FF: -0.002236 ns (at least 0), cfg_addr[4] to u_regs.address_pin[4]$_DFF_P_/D; 4 of 25316 endpoints miss
     SIGNOFF OPEN wpf_slice (not signed off): 25 passed; open: slack, electrical
 
-The slice views differ from those of clean_1, whose ECO stage read the
+The kept database is that of slice_eco_2, whose picture
+(runs/slice_eco_2.png) shows it. The slice views differ from those of clean_1, whose ECO stage read the
 constraints before the extracted wires (setup -12.6 ps there), so the top
 is built again on them (top_route_10).
 
@@ -69,6 +70,11 @@ legalization) stopped on the same pin at the same point::
     detailed route stopped at g_port\[2\].u_queue.g_entry\[3\].u_entry.q\[104\]$_DFF_P_/SE: wires removed from the nets of its cell
 
 so the new cells do not take that access, and that run was stopped there.
-The padding was not kept. What is left to try is a retry that removes only
-the wire of the net on the named pin, leaving the register's clock leaf
-and its other nets routed.
+The padding was not kept. A third scratch run removed, at each DRT-1231,
+only the wire of the net on the named pin, leaving the register's clock
+leaf and its other nets routed. It stopped on the same two pins and ended
+at 225 violations (96 shorts), 35 and 30 of them on ``_05797_`` and
+``_06176_`` near (115.3, 91.3) um, two nets that the hold repair changed,
+and 50 on the rails. The retry is therefore not the cause; the route of
+the changed nets in that corner of the port queues is. That narrower retry
+was not kept either.

@@ -121,13 +121,20 @@ Open (each stands in `signoff/pending` with its figure and cause):
   room than a hold cell costs (runs/slice_eco_2.rst). Attempts: the port
   reference taken from the routed clock and the port registers hung again
   (slice_route_3), the time_now registers clocked early (slice_route_7), a
-  leaf load limit (slice_route_8), the ECO stage's constraints read after
-  the extracted wires and a routed hold repair (slice_eco_2, stopped at
-  DRT-1231). Shift hold -2.2 ps at FF on 4 cfg inputs rides with it.
+  leaf load limit (slice_route_8), leaf buffers of their own one level up
+  the tree (slice_route_10: 7 to 35 ps before the mean at the tree stage,
+  but back at -10 to +26 ps on the global routes, since the trunk drivers
+  stand 30 to 100 um away), and a routed hold repair in the ECO stage
+  (slice_eco_2 and slice_eco_3: 66 cells, the route stopped at 230
+  violations after the router lost the access to a register's pin, so the
+  repair was not kept). Shift hold -2.2 ps at FF on 4 cfg inputs rides with
+  it; that repair mends it but is not kept with the rest.
 - slice slew, 13 pins at SS on one net whose driver is a BUFx6f SLVT with
   35 loads. Attempts: repair at every flow stage, a sizing and buffering
   ECO that did not route (slice_eco_1), a threshold swap of the driver
-  (slice_eco_2, nothing to swap). The net has to be split.
+  (slice_eco_2, nothing to swap), a slew repair on the extracted wires in
+  the ECO stage (slice_eco_3, scratch run: 238 router violations on the
+  new nets). The net has to be split before the route.
 - top slew, 23 pins at SS on the scan enable tree (worst 458.5 ps).
   Attempts: placement repair (top_route_6), the ECO stage in func mode
   (top_route_7), the ECO stage with the scan enable case lifted
@@ -144,10 +151,12 @@ Open (each stands in `signoff/pending` with its figure and cause):
   transport placement (top_route_7), band straps doubled up to the spine
   (top_route_8, 9,447 global-route overflow), band straps doubled short of
   the spine (top_route_9, 4.63% to 3.99%).
-- flat timing: setup -7.4 ps at slow and hold -48.5 ps at fast inside the
-  levels, not traced in clean_1, and hold at the cfg inputs of slices 1 and
-  2 (-29.8 and -21.2 ps at fast). Flat time_in hold passes in every
-  instance (+43.0 ps or more at fast).
+- flat timing: setup -2.3 ps at slow on one path (the clear_done output of
+  u_slice2 across the top to the band) and hold -4.8 ps at fast inside each
+  slice, from a port queue input register to its entry, which the slice
+  alone passes (run flat_1, on clean_1 and top_route_9). The figures of
+  clean_1 (-7.4 and -48.5 ps) came from a read that left most of the top
+  without parasitics; the check now fails on such a read.
 - the top's levels check waits for a slice that passes
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
   1,040 n-wells inside the slices as untapped); `make check-wells` stands
