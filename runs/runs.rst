@@ -346,3 +346,12 @@ Runs
      - not applicable
      - not applicable
      - not applicable
+   * - top_route_10
+     - wpf_top
+     - synthesis to sign-off on the views of slice_eco_3, band straps to 20 um from the spine, scan enable leaves split by span; the clocks group passes when run again without its stale row
+     - -5.2
+     - -8.0
+     - -0.4
+     - 16
+     - 0 router violations after the route and after the ECO; sign-off DRC pass
+     - 4,983 um2 top cells, 66% with slices
