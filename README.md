@@ -8,70 +8,66 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top after detailed route and ECO (run top_route_9)](runs/top_route_9_small.png)
+![wpf_top after detailed route and ECO (run top_route_10)](runs/top_route_10_small.png)
 
-The picture shows `wpf_top` after its ECO stage (run top_route_9): the four
+The picture shows `wpf_top` after its ECO stage (run top_route_10): the four
 slices in the arms, the spine between the pairs, and the south band under
 them with the tap pins along the south edge.
 
 ## Targets and results
 
-Nothing is signed off. The figures come from `make signoff` run from an
-empty build folder on a clean clone (run clean_1, runs/clean_1.rst), which
-stopped twice in the top's ECO stage and went on at ac6ef44 after each fix,
-and from one slice change made after it:
+Nothing is signed off. The figures come from the runs of commits 8744fdc to
+9b27a67, made on the shared build folder of clean_1 (runs/clean_1.rst), with
+only the changed stages rebuilt:
 
-- slice: slice_eco_2, the routed slice of clean_1 with the ECO stage of
-  a9db6fe, which reads the constraints after the extracted wires. Its
-  sign-off gives SIGNOFF OPEN (25 passed; open: slack, electrical). The
-  slice of clean_1 itself (the flow of ac6ef44) equals slice_route_9.
-- top: top_route_9, the top of clean_1 (flow of ac6ef44), built on the
-  views of clean_1's slice, not on those of slice_eco_2. Its sign-off gave
-  SIGNOFF FAIL, on one line only: every timing item passed, so the pending
-  row on top slack was stale (`nothing fails under the pending row
-  wpf_top:slack`). The row is gone, and the slack group alone, run again on
-  the same databases with the list of 13ff0b3 and later, gives
-  SIGNOFF PARTIAL with the slack group passing (30 of 30 items). The other open items are pending rows.
-- the project's own checks: `make own-checks` at the end of clean_1. The
-  checks up to the slice's scan shift had ended when these figures were
-  written; the rest are marked.
+- slice: slice_eco_3, the route of clean_1 through the ECO stage of 8744fdc.
+  Its routed hold repair did not route clean and was not kept, so the slice
+  is that of slice_eco_2. Sign-off: SIGNOFF OPEN (25 passed; open: slack,
+  electrical).
+- top: top_route_10, built from synthesis on the views of slice_eco_3 by the
+  flow of 4d75e20 and signed off at 9b27a67: SIGNOFF FAIL, failed only on
+  the stale pending row of the port skew, which now passes. With the row
+  removed (c4f78f2), the clocks group alone passes (16 of 16). The other
+  open items are pending rows.
+- the project's own checks on slice_eco_3 and top_route_10, each run on its
+  own target (xcheck on the RTL as in clean_1).
 
-The lock item is N/A in clean_1, since the clone did not lie beside the
+The lock item is N/A in these checkouts, since they did not lie beside the
 locked limits; `signoff lock` in the working checkout passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, slice_eco_2 |
+| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, slice_eco_3 |
 | tap to trigger, no bank contention | at most 10 cycles | 10 | bench `latency` |
 | marked burst latency | reported only | 14 cycles | bench `latency` |
 | mutants killed | sign-off limit | slice 28 of 30, control 16 of 20; top 29 of 30, control 18 of 20 | slice_eco_2, top_route_9 |
-| line and branch coverage | 90% | slice 100% lines, 98.6% branches | slice_eco_2 |
+| line and branch coverage | 90% | slice 100% lines, 98.6% branches | slice_eco_3 |
 | slice cells | about 25,000 | 37,562 synthesized (6 watch entries) | clean_1 |
-| slice utilization | 53% | 52.0% placed, 61.6% routed (8,333 um2 of cells) | slice_eco_2 |
-| slice die area | at most 21,000 um2 | 20,944 um2 | slice_eco_2 |
-| slice setup, SS | met | +9.9 ps (-12.6 ps on 13 time_in endpoints in clean_1) | slice_eco_2 |
-| slice hold, FF | met | -18.5 ps on 49 time_in endpoints; shift -2.2 ps on 4 cfg inputs | slice_eco_2 |
-| slice slew and clock pin slew | Liberty, 60 ps on clocks | 13 pins over at SS on one net (worst 352 ps); clock pins pass (53.9 ps) | slice_eco_2 |
-| slice routing, DRC, LVS, structure, port skew | clean | pass (port skew 28.7 ps) | slice_eco_2 |
-| slice power | estimate | 32.0 mW | slice_eco_2 |
-| slice static IR drop | 0.5% | 0.33% VDD (2.3 mV) | slice_eco_2 |
-| top setup, SS | met | +7.3 ps (-1.6 ps in top_route_7) | top_route_9 |
-| top hold, func and shift | met | +3.3 ps at FF in both modes (shift -9.9 ps in top_route_7) | top_route_9 |
-| top slew | Liberty | 23 pins over at SS, worst 458.5 ps on the scan enable tree | top_route_9 |
-| top routing | clean | pass, 0 router violations after the route and after the ECO | top_route_9 |
-| top DRC | clean | pass | top_route_9 |
-| top LVS | clean | no short; the well item is a tool fault, `make check-wells` not reached in clean_1 when this was written (no untapped well on top_route_7) | top_route_9 |
-| top clocks | sign-off window, 60 ps clock pin slew | clock pin slew passes; port skew 43.2 ps at SS on 26 of 3,027 port registers against 41.65 ps | top_route_9 |
-| top static IR drop | 2% | 3.99% VDD, 3.68% VSS, at a transport driver under u_slice0 (4.63% in top_route_7) | top_route_9 |
-| top power | estimate | 181.0 mW with the four slices | top_route_9 |
-| static IR drop, sum of levels | 2.5% per rail | 4.31% VDD, 3.97% VSS | `make check-ir-sum`, clean_1 |
-| flat timing, both levels and modes | met | func setup -7.4 ps at slow inside the levels; hold -32.4 ps at slow and -48.5 ps at fast, at the slice ports only the cfg inputs of slices 1 and 2 (-29.8 and -21.2 ps at fast) | `make flat-timing`, clean_1 |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +18.2, +26.0, +26.2, +17.2 ps at slow and +14.9, +8.2, +9.1, +14.3 ps at fast | `make check-clock-levels`, clean_1 |
-| channels between slices | at most 12 um | pass | `make check-channels`, clean_1 |
-| SLVT share | at most 32% of cells | 6.56% chip, 5.31% top, 6.77% slice | `make check-slvt`, clean_1 |
-| south-edge pin order | interface document | not reached in clean_1 when this was written; 2,977 pins in order on top_route_7 | `make pin-order` |
-| scan port false paths | proved | not reached in clean_1 when this was written; passed on the netlists of top_route_7 | `make check-scan-inputs` |
-| scan shift, all chains | every chain flushes | slice: every chain shifts 256 bits through (clean_1); the top's chains were still running when this was written (passed on top_route_7) | `make scan-shift` |
+| slice utilization | 53% | 52.0% placed, 61.6% routed (8,333 um2 of cells) | slice_eco_3 |
+| slice die area | at most 21,000 um2 | 20,944 um2 | slice_eco_3 |
+| slice setup, SS | met | +9.9 ps | slice_eco_3 |
+| slice hold, FF | met | -18.5 ps on 49 time_in endpoints; shift -2.2 ps on 4 cfg inputs | slice_eco_3 |
+| slice slew and clock pin slew | Liberty, 60 ps on clocks | 13 pins over at SS on one net (worst 352 ps); clock pins pass | slice_eco_3 |
+| slice routing, DRC, LVS, structure, port skew | clean | pass (port skew 28.7 ps) | slice_eco_3 |
+| slice power | estimate | 32.0 mW | slice_eco_3 |
+| slice static IR drop | 0.5% | 0.33% VDD (2.3 mV) | slice_eco_3 |
+| top setup, SS | met | -5.2 ps on 2 endpoints (+7.3 ps in top_route_9) | top_route_10 |
+| top hold, func and shift | met | -0.4 ps at FF on 3 tap inputs in both modes | top_route_10 |
+| top slew | Liberty | 14 pins over at SS, worst 433.6 ps on the scan enable tree (23 in top_route_9) | top_route_10 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO | top_route_10 |
+| top DRC | clean | pass | top_route_10 |
+| top LVS | clean | no short; the well item is a tool fault, `make check-wells` passes (13,584 taps, no untapped well) | top_route_10 |
+| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 37.5 ps against 41.65 ps, clock pin slew 50.0 ps | top_route_10 (clocks group run alone) |
+| top static IR drop | 2% | 3.84% VDD, 3.79% VSS, at the spine (3.99% and 3.68% in top_route_9) | top_route_10 |
+| top power | estimate | 181.0 mW with the four slices | top_route_10 |
+| static IR drop, sum of levels | 2.5% per rail | 4.17% VDD, 4.08% VSS | `make check-ir-sum`, top_route_10 |
+| flat timing, both levels and modes | met | func setup -11.4 ps at slow on slice outputs into the top; hold -9.0 ps at fast on the cfg inputs of u_slice1 | `make flat-timing`, top_route_10 |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +28.0, +26.6, +26.9, +22.2 ps at slow and +11.4, +7.3, +7.7, +10.1 ps at fast | `make check-clock-levels`, top_route_10 |
+| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_route_10 |
+| SLVT share | at most 32% of cells | 6.60% chip, 5.24% top, 6.83% slice | `make check-slvt`, top_route_10 |
+| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, top_route_10 |
+| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, top_route_10 |
+| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, 256 bits each, no mismatch | `make scan-shift`, top_route_10 |
 | four-state reset | no unknown control output | pass | `make xcheck`, clean_1 |
 
 ## What is closed and what is open
@@ -101,9 +97,9 @@ Closed:
 - at the slice: setup, DRC, LVS, routing, equivalence, crossings, port
   skew, clock pin slew, the gate-level bench, IR drop and the die-area goal
   pass (slice_eco_2)
-- at the top: setup and hold in both modes at every corner, routing, DRC,
-  the gate-level bench, equivalence, structure, the RTL comparison,
-  crossings, power, macros, grid and clock pin slew pass (top_route_9)
+- at the top: routing, DRC, the gate-level bench, equivalence, structure,
+  the RTL comparison, crossings, power, macros, grid, clock pin slew and
+  port skew pass (top_route_10)
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
   pin order, the scan-port proof, the four-state check and the top's
@@ -135,28 +131,30 @@ Open (each stands in `signoff/pending` with its figure and cause):
   (slice_eco_2, nothing to swap), a slew repair on the extracted wires in
   the ECO stage (slice_eco_3, scratch run: 238 router violations on the
   new nets). The net has to be split before the route.
-- top slew, 23 pins at SS on the scan enable tree (worst 458.5 ps).
-  Attempts: placement repair (top_route_6), the ECO stage in func mode
+- top setup -5.2 ps at SS on 2 endpoints (slice log_valid into the merge)
+  and hold -0.4 ps at FF on 3 tap inputs (top_route_10). The ECO stage read
+  the same setup after its route; its repair times the nets it changes on
+  placement estimates. Met in top_route_9 on the views of clean_1.
+- top slew, 14 pins at SS (worst 433.6 ps), at inputs of scan enable
+  buffers fed by one trunk buffer over long wires, and a few transport D
+  pins. Attempts: placement repair (top_route_6), the ECO stage in func mode
   (top_route_7), the ECO stage with the scan enable case lifted
-  (top_route_9), which still counted 26 pins over on its own estimates.
-- top port skew, 43.2 ps at SS on 26 of 3,027 band port registers against
-  41.65 ps. Attempts: port registers hung at the tree stage (passing in
-  top_route_6, 55.9 ps in top_route_7), band leaf buffers resized in the
-  ECO stage (clean_1: no gain, and the repair after it stopped, so it was
-  taken out), the clock feeds and repairs of top_route_9 (43.2 ps).
-- static IR drop at the top, 3.99% VDD and 3.68% VSS against 2%, and so the
-  sum of the levels (4.31% and 3.97% against 2.5%). The worst point is a
-  transport driver under u_slice0 in the gap between the last doubled band
-  strap and the spine. Attempts: the grid of top_ir_1 (top_route_6), the
+  (top_route_9, 23 pins), enable leaves split by span and the tree stage's
+  repair with the case lifted (top_route_10, 14 pins). The trunk level is
+  not split by span yet.
+- static IR drop at the top, 3.84% VDD and 3.79% VSS against 2%, and so the
+  sum of the levels (4.17% and 4.08% against 2.5%). The worst point is now
+  at the spine (147.4, 139.1 um), a clock buffer of the register tree and a
+  transport repeater. Attempts: the grid of top_ir_1 (top_route_6), the
   transport placement (top_route_7), band straps doubled up to the spine
-  (top_route_8, 9,447 global-route overflow), band straps doubled short of
-  the spine (top_route_9, 4.63% to 3.99%).
-- flat timing: setup -2.3 ps at slow on one path (the clear_done output of
-  u_slice2 across the top to the band) and hold -4.8 ps at fast inside each
-  slice, from a port queue input register to its entry, which the slice
-  alone passes (run flat_1, on clean_1 and top_route_9). The figures of
-  clean_1 (-7.4 and -48.5 ps) came from a read that left most of the top
-  without parasitics; the check now fails on such a read.
+  (top_route_8, 9,447 global-route overflow), band straps doubled 30 um
+  short of the spine (top_route_9, 3.99%) and 20 um short (top_route_10).
+- flat timing: setup -11.4 ps at slow (total -32.6 ps) on slice outputs
+  into the top (log of u_slice1, credits of u_slice2, hits of u_slice3) and
+  hold -9.0 ps at fast at the cfg inputs of u_slice1, on slice_eco_3 with
+  top_route_10. Before flat_1 the check read most of the top without
+  parasitics (clean_1's -48.5 ps came from that); it now fails on such a
+  read.
 - the top's levels check waits for a slice that passes
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
   1,040 n-wells inside the slices as untapped); `make check-wells` stands
