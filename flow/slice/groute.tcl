@@ -119,6 +119,50 @@ set_global_routing_layer_adjustment M2-M6 0.15
 global_route -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# REPAIR ON THE FINAL ROUTES
+# The final route gives some nets other wires than the first. One net of 35
+# loads read 148 ps of slew at placement, under the limit on the first
+# route, 298 ps on this one and 352 ps at sign-off (runs slice_eco_2 and
+# slice_eco_3), so slew is repaired once more on these wires, with an
+# incremental route of the few changed nets (seconds, not the hour that an
+# incremental route after the first repairs took).
+# Shift hold is repaired with the shift constraints read, as sign-off reads
+# them. With both corners loaded the cfg inputs read 12.4 ps here where
+# sign-off read -2.2 ps, so for this repair only their minimum input delay
+# is 12 ps lower. A margin of 20 ps on every endpoint took 347 buffers, most
+# of them on scan links of the port queues, where the ECO route has lost pin
+# access before.
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+read_sdc constraints/wpf_slice_shift.sdc
+set_input_delay {*}$outside -min -12 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+report_worst_slack -min -digits 1
+read_sdc $sdc
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_final.rpt
+estimate_parasitics -global_routing
+
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_stage groute

@@ -383,14 +383,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 report_figures design
-# Setup by sizing first, then with buffers for what is left
-repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -setup_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 10
+# Setup by sizing first, then with buffers for what is left. In run
+# top_route_10 the repair left +10.3 ps on these estimates and the route
+# gave -5.2 ps, so setup keeps 20 ps.
+repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -setup_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 20
 report_figures setup
 # The HB delay cells are freed for hold, as in the clock tree stage. A repair
 # that runs out of buffers leaves its misses to the reports.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+# Hold keeps 10 ps: this session, with both corners loaded, read +5.0 ps
+# at fast where sign-off read -0.4 ps on tap inputs (run top_route_10).
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
 set_dont_use $dont_use_cells

@@ -388,10 +388,13 @@ puts "scan_en tree: $tree_buffers buffers for [llength $enable_loads] loads"
 # REPAIR
 # The transport registers stand far apart along their runs, so some enable
 # nets are long. repair_design passes over a net that the mode holds
-# constant, so scan_en is freed while it runs.
+# constant, so scan_en is freed while it runs. The upper levels of the tree
+# join buffers across the die: in run top_route_10 one net ran from the
+# spine to four trunk buffers up to 140 um away, and their inputs saw 422 to
+# 434 ps of slew at SS. Wires are cut every 130 um, as at placement.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 130
 set_case_analysis 0 [get_ports scan_en]
 
 # FENCES
