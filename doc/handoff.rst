@@ -1,25 +1,36 @@
 Physalis-WPF hand-off to chip integration
 =========================================
 
-``wpf_top`` is the design-memory watchpoint filter: a top of about 30,800
-cells of its own around four instances of one hardened slice,
+``wpf_top`` is the design-memory watchpoint filter: a top of 31,367 logic
+cells of its own (release_1) around four instances of one hardened slice,
 ``wpf_slice``, in ASAP7 at 1.2 GHz. The chip sees ``wpf_top`` as one hard
 block of 381.618 x 357.48 um with its tap pins on the south edge. The
 slice views are handed over as well, because the top's views are built on
 them and the chip's flat analyses need them.
 
 Every figure below names the run it comes from. The views of the current
-hand-off were written from clean_1, the build from an empty folder whose
-slice equals slice_route_9 and whose top is top_route_9. Most figures in
-the sections below still come from slice_route_7 and top_route_7, where
-they name those runs, and were not measured again on clean_1. The run
-records runs/clean_1.rst and runs/slice_eco_2.rst hold the newer sign-off
-figures. Nothing is signed off. The slice's sign-off of clean_1 gives
-SIGNOFF OPEN, and that of slice_eco_2 (the ECO stage that the flow now
-runs, not in the handed-off views) SIGNOFF OPEN with setup met. The top's
-sign-off of top_route_9 gave SIGNOFF FAIL on a stale pending row only:
-every timing item of the top passes. The misses are listed under
-`Pending items`_.
+hand-off were written from release_1, the build of release 1.0 from an
+empty build folder at commit 72a8e8a, and most figures below come from that
+run. Where a section still quotes an older run, the figure was not measured
+again on release_1. Nothing is signed off, and release 1.0 is not signed off
+either (see the release notes).
+
+The slice's sign-off of release_1 gives SIGNOFF FAIL only on a stale
+pending row, since its slew now passes. With that row removed the slice is
+SIGNOFF OPEN on hold at the ``time_in`` inputs (-19.9 ps at FF on 44
+endpoints), with setup met by 10.5 ps at SS and shift hold by 0.8 ps. The
+top's sign-off gives SIGNOFF FAIL on port skew (49.6 ps at SS against
+41.65 ps), for which no pending row stood at the time of the run. A row was
+added afterwards. The top is open on the following items:
+
+- IR drop, 3.56% on VDD and 3.31% on VSS against 2%.
+- The well item of LVS, a fault of the check.
+- Slack, with setup -3.6 ps at SS on 2 endpoints and hold met by 7.2 ps in
+  func and 3.0 ps in shift at FF.
+- Slew, with 16 pins over the limit at SS and the worst at 511.1 ps.
+- The levels item, because the slice is not signed off.
+
+The misses are listed under `Pending items`_.
 
 Views
 -----
@@ -195,7 +206,8 @@ Clock insertion delay and skew
 ------------------------------
 
 Flat, the top and the slices' registers (``make check-clock-levels`` on
-slice_route_7 and top_route_7, sign-off SPEF of both levels), in ps:
+release_1, sign-off SPEF of both levels), in ps. The spread is the max less
+the min:
 
 .. list-table::
    :header-rows: 1
@@ -209,87 +221,87 @@ slice_route_7 and top_route_7, sign-off SPEF of both levels), in ps:
      - mean to the top's
    * - top registers
      - slow
-     - 462.5
-     - 525.5
-     - 602.8
-     - 140.3
+     - 449.1
+     - 498.8
+     - 545.8
+     - 96.7
      - 0
    * - ``u_slice0``
      - slow
-     - 501.5
-     - 538.9
-     - 575.4
-     - 73.9
-     - +13.4
+     - 470.4
+     - 509.2
+     - 546.2
+     - 75.8
+     - +10.4
    * - ``u_slice1``
      - slow
-     - 512.1
-     - 549.4
-     - 586.1
-     - 74.0
-     - +24.0
+     - 477.4
+     - 516.1
+     - 553.1
+     - 75.7
+     - +17.4
    * - ``u_slice2``
      - slow
-     - 511.9
-     - 549.3
-     - 585.9
-     - 74.0
-     - +23.8
+     - 476.9
+     - 515.6
+     - 552.6
+     - 75.7
+     - +16.9
    * - ``u_slice3``
      - slow
-     - 501.3
-     - 538.7
-     - 575.2
-     - 73.9
-     - +13.3
+     - 469.9
+     - 508.7
+     - 545.6
+     - 75.7
+     - +9.9
    * - top registers
      - fast
-     - 265.7
-     - 331.1
-     - 396.8
-     - 131.1
+     - 261.6
+     - 314.3
+     - 351.9
+     - 90.3
      - 0
    * - ``u_slice0``
      - fast
-     - 320.8
-     - 344.8
-     - 370.8
-     - 50.0
-     - +13.7
+     - 294.6
+     - 322.8
+     - 352.4
+     - 57.8
+     - +8.5
    * - ``u_slice1``
      - fast
-     - 311.2
-     - 335.0
-     - 361.2
-     - 50.0
-     - +3.9
+     - 287.7
+     - 315.8
+     - 344.9
+     - 57.2
+     - +1.5
    * - ``u_slice2``
      - fast
-     - 312.6
-     - 336.5
-     - 362.6
-     - 50.0
-     - +5.4
+     - 288.1
+     - 316.2
+     - 345.8
+     - 57.7
+     - +1.9
    * - ``u_slice3``
      - fast
-     - 322.3
-     - 346.3
-     - 372.3
-     - 50.0
-     - +15.2
+     - 295.0
+     - 323.2
+     - 353.2
+     - 58.2
+     - +9.0
 
 The bound on the slice means is 41.7 ps (5% of the period), and every slice
 lies inside it at both corners, after the top's mean. The top's tree hangs
 each slice clock pin ahead of the top's registers by the latency of the
-slice view (293.9 ps at slow in top_route_7), and judges the feed wires on
+slice view (287.4 ps at slow in release_1), and judges the feed wires on
 placement estimates. The ECO stage then measured the levels flat on the
-extracted route and gave each feed one to four delay buffers, which took
-the slices from 24.1 to 46.9 ps before the top's mean at slow (flow
-extraction) to 13.3 to 24.0 ps after it. The four slices lie within 10.7 ps of each other at slow
-and 11.3 ps at fast.
+extracted route and gave each feed one to three delay buffers. These took
+the slices from 12.8 to 40.5 ps before the top's mean at slow to 9.9 to
+17.4 ps after it. The four slices lie within 7.4 ps of each other at both
+slow and fast.
 
-The slice alone, from the flow's views of slice_route_7 (flow extraction,
-every clock sink including the macros' clock pins, rising edge), in ps:
+The slice alone, from the flow's views of release_1 (flow extraction,
+rising edge), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -301,35 +313,34 @@ every clock sink including the macros' clock pins, rising edge), in ps:
      - setup skew
      - hold skew
    * - slow
-     - 237.1
-     - 355.0
-     - 117.9
-     - 252.7
-     - 162.4
+     - 230.6
+     - 348.7
+     - 118.1
+     - 250.0
+     - 161.0
    * - typical
-     - 178.5
-     - 268.2
-     - 89.7
-     - 192.8
-     - 116.7
+     - 170.9
+     - 262.6
+     - 91.7
+     - 195.0
+     - 119.5
    * - fast
-     - 143.9
-     - 219.3
-     - 75.3
-     - 159.9
-     - 91.8
+     - 136.3
+     - 217.6
+     - 81.3
+     - 164.3
+     - 96.7
 
 The setup and hold skew count the clock gates' own clock pins against the
 registers, which the tree does not balance.
 
-The top on its handed-off views, as the sta read-back of top_route_7
-reports it (``build/handoff/logs/read_timing_wpf_top_<corner>.log``, func
-mode at slow and typical, shift at fast), in ps. The slice clock pins are
-the earliest ``clk`` sinks, which the tree reaches that much ahead of the
-top's registers because the slice view adds its own latency behind the pin
-(293.9 ps at slow, midway between the view's early and late clock tree
-paths). The rising-edge latency report lists the top's registers only, so
-the slice pin figures are those that the clock skew reports give for them:
+The top on its handed-off views, as the sta read-back of release_1 reports
+it (``build/handoff/logs/read_timing_wpf_top_<corner>.log``, func mode at
+slow and typical, shift at fast), in ps. The slice clock pins are the
+earliest ``clk`` sinks. The tree reaches them well ahead of the top's
+registers, because the slice view adds its own latency behind the pin. The
+rising-edge latency report lists the top's registers only, so the slice pin
+figures are those that the clock skew reports give for them:
 
 .. list-table::
    :header-rows: 1
@@ -340,20 +351,20 @@ the slice pin figures are those that the clock skew reports give for them:
      - ``reg_clk`` latency
      - ``reg_clk`` skew
    * - slow
-     - 201.8 (``u_slice3``), 203.5 (``u_slice0``)
-     - 448.7 to 647.4
-     - 60.3 to 74.9
-     - 14.6
+     - 180.7 (``u_slice3``), 182.9 (``u_slice0``)
+     - 419.6 to 581.1
+     - 60.6 to 73.6
+     - 12.9
    * - typical
-     - 164.4 (``u_slice3``), 164.5 (``u_slice0``)
-     - 327.4 to 506.8
-     - 44.2 to 55.7
-     - 11.4
+     - 145.1 (``u_slice3``), 146.1 (``u_slice0``)
+     - 310.2 to 448.9
+     - 44.5 to 54.6
+     - 10.0
    * - fast
-     - 143.9 (``u_slice0``)
-     - 284.6 to 426.6
-     - 35.3 to 44.9
-     - 9.6
+     - 126.8 (``u_slice3``), 127.1 (``u_slice0``)
+     - 258.8 to 374.5
+     - 35.5 to 43.9
+     - 8.4
 
 I/O budgets
 -----------
@@ -429,7 +440,7 @@ flat top (run port_budget_1):
 
 Worst flat slack through the pins of each port group of each slice
 instance, func mode, after the rebudget and the top's ECO stage (``make
-flat-timing`` on slice_route_7 and top_route_7), in ps:
+flat-timing`` on release_1), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -444,87 +455,87 @@ flat-timing`` on slice_route_7 and top_route_7), in ps:
      - ``u_slice2``
      - ``u_slice3``
    * - taps in
-     - 245.1
-     - 337.6
-     - 331.6
-     - 225.7
-     - 34.7
-     - 22.3
-     - 21.6
-     - 4.9
+     - 143.4
+     - 176.7
+     - 120.2
+     - 197.9
+     - 90.9
+     - 62.6
+     - 83.5
+     - 47.2
    * - credits out
-     - 319.4
-     - 285.5
-     - 265.4
-     - 296.3
-     - 81.2
-     - 93.9
      - 116.7
-     - 107.8
+     - 18.1
+     - 34.4
+     - 54.2
+     - 172.1
+     - 252.0
+     - 261.5
+     - 211.5
    * - log in
-     - 539.4
-     - 448.5
-     - 544.2
-     - 517.2
-     - 11.9
-     - 61.8
-     - 18.8
-     - 17.9
+     - 354.1
+     - 382.3
+     - 404.5
+     - 352.7
+     - 104.7
+     - 99.6
+     - 92.9
+     - 108.8
    * - log out
-     - 216.5
-     - 171.5
-     - 201.2
-     - 257.7
-     - 56.1
-     - 54.1
-     - 63.3
-     - 58.0
+     - 15.9
+     - -10.8
+     - 2.6
+     - 79.9
+     - 100.3
+     - 121.8
+     - 112.1
+     - 57.8
    * - time in
-     - 422.2
-     - 394.8
-     - 431.3
-     - 421.2
-     - 33.6
-     - 66.8
-     - 40.8
-     - 33.8
+     - 287.5
+     - 287.2
+     - 338.6
+     - 305.1
+     - 98.5
+     - 87.5
+     - 59.3
+     - 61.7
    * - hits out
-     - 131.9
-     - 116.6
-     - 96.1
-     - 121.3
-     - 99.9
-     - 76.9
-     - 78.0
-     - 101.2
+     - 9.7
+     - 19.7
+     - 17.1
+     - 4.2
+     - 181.2
+     - 114.1
+     - 107.9
+     - 196.1
    * - cfg in
-     - 302.5
-     - 453.7
-     - 440.6
-     - 313.0
-     - 30.4
-     - -30.2
-     - -31.8
-     - 30.2
+     - 189.2
+     - 338.7
+     - 338.0
+     - 173.9
+     - 75.8
+     - 10.1
+     - 13.5
+     - 78.6
    * - cfg out
-     - 88.9
-     - 20.0
-     - 24.3
-     - 94.0
-     - 114.6
-     - 84.5
-     - 73.6
-     - 96.6
+     - 85.1
+     - -1.8
+     - 17.9
+     - 83.3
+     - 187.1
+     - 112.5
+     - 88.0
+     - 166.9
 
-Every group meets setup in every instance, and the log outputs, which
-port_budget_1 rebudgeted, now hold by at least 54.1 ps at fast. The one
-miss at the ports is hold at the cfg inputs of ``u_slice1`` and
-``u_slice2``, -30.2 and -31.8 ps at fast and -11.0 and -13.0 ps at slow,
-because the ECO stage clocks those two slices later than the others. Every
-other group holds at slow as well. Shift mode has the same hold slack and
-more than 9 ns of setup slack on every group. Inside the slices the flat
-run gives their own misses, setup -85.7 ps at slow and hold -26.7 ps at
-slow and -38.5 ps at fast.
+Every group holds at fast in every instance, the least by 10.1 ps at the
+cfg inputs of ``u_slice1``. Two groups miss setup at slow, both in
+``u_slice1``. These are the log outputs by 10.8 ps and the cfg outputs by
+1.8 ps, for a total of -23.2 ps. The hits outputs of ``u_slice3`` and the
+log outputs of ``u_slice2`` meet it by only 4.2 and 2.6 ps. The worst flat
+hold at fast is -2.8 ps (total -24.4 ps), on paths through none of the
+slice port groups. Shift mode has the same hold slack as func at both
+corners, including the -2.8 ps at fast, and more than 9 ns of setup slack
+on every group.
 
 South-edge pin order
 --------------------
@@ -545,30 +556,29 @@ Power and supply
      - figure
      - run
    * - slice power at the workload
-     - 32.1 mW, 1.63 W/mm2 of its 19,712 um2 core
-     - slice_route_7
+     - 32.0 mW, 1.62 W/mm2 of its 19,712 um2 core
+     - sign-off of release_1
    * - top power at the workload, four slices included
-     - 180.8 mW (128.5 mW in the slices)
-     - sign-off of top_route_7
+     - 180.9 mW (128.0 mW in the slices)
+     - sign-off of release_1
    * - slice static drop, VDD / VSS
-     - 0.33% / 0.32% (limit 0.5%)
-     - slice_route_7
+     - 0.33% / 0.29% (limit 0.5%)
+     - sign-off of release_1
    * - top static drop, VDD / VSS
-     - 4.63% / 4.58% (limit 2%)
-     - top_route_7
+     - 3.56% / 3.31% (limit 2%)
+     - sign-off of release_1
    * - sum of both levels, VDD / VSS
-     - 4.96% / 4.89% (limit 2.5% a rail)
-     - ``make check-ir-sum`` on slice_route_7 and top_route_7
+     - 3.89% / 3.60% (limit 2.5% a rail)
+     - ``make check-ir-sum`` on release_1
    * - feed points on M9, VDD / VSS
      - 805 / 735
      - top_route_7
 
-The macro clock gates of c8d7cf7 took the slice from 81.8 mW
-(slice_route_6) to 32.1 mW, and its drop now passes. The top's worst point
-moved from a clock buffer in the spine (3.35% / 3.38% in top_route_6) to
-the transport drivers that the placement of top_place_3 gathers in the
-band's top rows under ``u_slice3``, where the grid is thin. The top's grid
-script has not changed since top_route_6.
+The slice's drop passes. The top's worst points lie at the west edge of the
+spine, at a cell of ``u_transport1`` on VDD (147.2, 139.6 um) and at a
+repeater (``place12026``) on VSS (147.2, 139.3 um). The top's drop and the
+sum of both levels miss their limits and stand under `Pending items`_. The
+feed points were not counted again on release_1.
 
 The chip feeds the top through its M8 and M9 mesh (straps every 5.4 um).
 The drop analysis takes the supply at the M9 strap points under each 16 um
@@ -582,15 +592,17 @@ Scan
 The chains are stitched by ``flow/slice/scan.tcl`` and
 ``flow/top/scan.tcl``, and ``make scan-shift`` shifts 256 bits through
 each of them in simulation, with no mismatch on any of the 13 chains of
-slice_route_7 and top_route_7. Every scan flop is an SDFH cell, which has only
-QN, so each flop inverts its data. ``<level>.stil`` describes the chains in
+slice_route_7 and top_route_7. On release_1 only the slice's part has a
+result so far, with no mismatch on its two chains. Every scan flop is an
+SDFH cell, which has only QN, so each flop inverts its data. ``<level>.stil`` describes the chains in
 STIL (IEEE 1450), as an ATPG tool reads a test protocol file: ``Signals``,
 ``SignalGroups``, a ``Timing`` block for shift at 10 ns, ``ScanStructures``
 with every chain's ports, clock, length, overall inversion and its cells
 from ``scan_in`` to ``scan_out`` (a ``!`` marks data inverted since the
 previous cell), a ``load_unload`` procedure and a ``test_setup`` macro. The
 slice's cells appear in the top's file under their instance
-(``u_slice0/...``).
+(``u_slice0/...``). The table gives the chains as the hand-off of
+release_1 traced and read them back from its STIL files.
 
 .. list-table::
    :header-rows: 1
@@ -649,23 +661,23 @@ Area, SLVT and channels
      - run
    * - slice die (goal at most 21,000 um2)
      - 20,944 um2, 144.72 um square
-     - slice_route_7
+     - sign-off of release_1
    * - slice cells and utilization
-     - 8,340 um2 of standard cells, 52.0% placed, 61.6% routed
-     - slice_route_7
+     - 8,336 um2 of standard cells, 52.0% placed, 61.6% routed
+     - release_1
    * - top cells and utilization, slices included
-     - 88,688 um2 (4,912 um2 of its own cells, 83,776 um2 of slices),
-       65.9%
-     - top_route_7
+     - 88,766 um2 (4,991 um2 of its own cells, 83,776 um2 of slices),
+       66.0%
+     - sign-off of release_1
    * - SLVT share of logic cells (limit 32%)
-     - slice 6.69%, top 5.47%, chip 6.52%
-     - ``make check-slvt`` on slice_route_7 and top_route_7
+     - slice 6.86%, top 5.30%, chip 6.64%
+     - ``make check-slvt`` on release_1
    * - gap between the slices of each pair (limit 12 um)
      - 4.08 um west, 4.08 um east
-     - ``make check-channels`` on top_route_7
+     - ``make check-channels`` on release_1
    * - spine between the pairs
      - 90.018 um
-     - top floorplan (top_route_7)
+     - ``make check-channels`` on release_1
 
 Pending items
 -------------
@@ -681,35 +693,35 @@ design.
      - miss and reason
      - run
    * - ``wpf_slice:slack``
-     - hold -18.5 ps at FF on 49 ``time_in`` endpoints, with setup met. The time_now registers hang on the free registers' branch, which shares only the clock port with the port reference, and 12 of the 48 have less setup room than a hold cell costs. Shift hold -2.2 ps at FF on 4 cfg inputs
-     - slice_eco_2
-   * - ``wpf_slice:electrical``
-     - slew over 320 ps on 13 pins at SS, all on one net whose driver is a BUFx6f SLVT with 35 loads
-     - slice_eco_2
+     - hold -19.9 ps at FF on 44 ``time_in`` endpoints, with setup met (+10.5 ps at SS) and shift hold met. The ``time_now`` registers hang on the ``clk_regs`` branch, which shares only the clock port with the reference register, and every global route moves their clock wires. The ECO stage's routed hold repair ends with 185 routing violations and is not kept
+     - release_1
+   * - ``wpf_top:slack``
+     - setup -3.6 ps at SS on 2 endpoints, the ``log_valid`` outputs of ``u_slice1`` into the merge, with hold met in both modes. The ECO stage repaired on placement estimates of the nets it changed, which read about 24 ps better than their route
+     - release_1
    * - ``wpf_top:clocks``
-     - port skew 43.2 ps at SS against 41.65 ps on 26 of 3,027 band port registers, worst early
-     - top_route_9
+     - port skew 49.6 ps at SS (333 of 3,027 port registers) and 42.2 ps at TT (8) against 41.65 ps, the earliest register 49.7 ps before the mean. The ECO stage's clock feeds and repairs moved the top's mean earlier, while the band's port registers stayed where the tree put them
+     - release_1
    * - ``wpf_top:electrical``
-     - slew over 320 ps on 23 pins at SS on the scan enable tree, worst 458.5 ps
-     - top_route_9
+     - slew over 320 ps on 16 pins at SS, 9 at TT and 7 at FF, worst 511.1 ps on ``scan_en_buffer_416/A``. One repeater in the spine drives two enable trunk buffers in the band 100 um away, and the ECO stage's repair does not rebuffer the routed net
+     - release_1
    * - ``wpf_top:lvs``
-     - ``tool:`` the well item counts 1,040 n-wells inside the slices as untapped although the slice GDS holds its tap cells; ``make check-wells`` stands in
-     - top_route_9
+     - ``tool:`` the well item counts the n-wells inside the four slices as untapped (1,040 in release_1) but none of the slices' taps, although the slice cell holds 1,919 tap cells and the slice's own run finds no untapped well. ``make check-wells`` finds none at the top
+     - release_1, top_route_6
    * - ``wpf_top:ir``
-     - static drop 3.99% on VDD and 3.68% on VSS against 2%, at a transport driver under u_slice0 between the last doubled band strap and the spine
-     - top_route_9
+     - static drop 3.56% on VDD and 3.31% on VSS against 2%, at the west edge of the spine. The spine's M6 straps stop 8 um inside its edges and the band's top rows lie 10 um from an M7 strap. Straps at both (run top_ir_2) solved to 2.12% on VDD in scratch, and are in the flow after release 1.0 but not yet routed
+     - release_1, top_ir_2
    * - ``wpf_top:levels``
-     - the slice's sign-off says OPEN
-     - clean_1, slice_eco_2
+     - the slice's sign-off is not PASS. It is OPEN on ``time_in`` hold once its stale electrical row is removed
+     - release_1
    * - ``flat_timing``
-     - flat timing misses, see the run record
-     - clean_1
+     - flat func setup -10.8 ps at slow (total -23.2 ps) on the log outputs of ``u_slice1`` into the merge, with its cfg outputs at -1.8 ps. Hold -2.8 ps at fast (total -24.4 ps) in func and shift, on a path away from the slice ports, since every port group holds by 10.1 ps or more. Shift meets at slow
+     - release_1
    * - ``port_budget``
-     - the slice misses its time_in hold within the one rebudget
-     - slice_eco_2, clean_1
+     - the rebudget was made once (run port_budget_1). The slice alone misses ``time_in`` hold by 19.9 ps at FF, while flat ``time_in`` hold is met in all four instances (+59.3 ps or more at fast). Flat, the log outputs of ``u_slice1`` miss setup by 10.8 ps at slow
+     - release_1
    * - ``ir_sum``
-     - 4.31% on VDD and 3.97% on VSS against 2.5%
-     - clean_1
+     - the slice's 0.33% and 0.29% plus the top's 3.56% and 3.31% give 3.89% on VDD and 3.60% on VSS against 2.5%
+     - release_1
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -730,11 +742,14 @@ count.
    back and writes the manifest. Each session of the target runs on one
    thread.
 
-The hand-off on the databases of slice_route_7 and top_route_7
-(``make -j2 handoff HANDOFF_RUN=top_route_7``, with absolute source paths)
-took 4.5 minutes and wrote 28 views of 1.39 GB, every one read back. Its
-manifest names commit e714e81 and marks the tree as modified, since the
-working tree held uncommitted changes at the time.
+The hand-off of release_1 (``make -j2 handoff HANDOFF_RUN=release_1``) was
+run in the release checkout on the build of release_1. It took about 4
+minutes, from 06:41:36 UTC to the manifest at 06:45:39 UTC, and wrote 28
+views of 1.41 GB. Every read-back log of the run ends with its READ BACK
+line, and the manifest names the reader of each view. The manifest names
+commit a570be9, whose flow files equal those of 72a8e8a, and marks the tree
+as modified, because the sign-off run in that checkout had rewritten
+``runs/signoff.csv``.
 
 The target takes the build files as make prerequisites, so after a change
 to the RTL or a flow script it builds the stale stages again before it

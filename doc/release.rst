@@ -1,17 +1,28 @@
 Physalis-WPF release notes
 ==========================
 
-A release of Physalis-WPF is the ``wpf_top`` hard block and its
-``wpf_slice`` partition, handed to chip integration as the views that
-``make handoff`` writes from the signed-off databases of one top run and the
-slice run it was built on. No release has been made. This note states what
-one holds and which figures its final run must give, and the columns headed
-"release" stay empty until that run.
+Release 1.0
+-----------
+
+Release 1.0 is the ``wpf_top`` hard block and its ``wpf_slice`` partition,
+built by ``make signoff`` from an empty build folder on a clean checkout of
+commit 72a8e8a (run release_1), and handed to chip
+integration as the views that ``make handoff`` writes from that build. It
+is not signed off. Neither level gives SIGNOFF PASS, and the release run of
+sign-off (``signoff run ... --release``), which allows nothing open, fails
+at both levels on the misses listed below. Each of them stands in
+``signoff/pending`` with its best figure and cause and has had at least
+three attempts, so the release goes on from the best routed database, as
+the requirements allow.
+
+The tag ``v1.0`` marks the commit that holds these notes and the records of
+release_1. Its flow, constraints and RTL equal those of 72a8e8a. Only the
+pending rows, the records and the documents differ.
 
 Contents
 --------
 
-A release holds, for each of ``wpf_top`` and ``wpf_slice``:
+For each of ``wpf_top`` and ``wpf_slice``:
 
 - GDS, DEF and a LEF abstract
 - the Verilog netlist with and without physical-only cells
@@ -28,170 +39,138 @@ Each view has been read back by the tool that consumes it.
    :header-rows: 1
 
    * - item
-     - release
-   * - top run
-     -
-   * - slice run
-     -
-   * - commit of the flow
-     -
+     - release 1.0
+   * - run
+     - release_1, ``make signoff`` from an empty build folder
+   * - commit of the build
+     - 72a8e8a
    * - RTL commit
-     -
+     - 48282fe (unchanged since)
+   * - ``signoff run signoff/wpf_slice.toml --record``
+     - SIGNOFF FAIL on one stale pending row (slew now passes); with the
+       row removed (ed4eff8) electrical passes and slack stays open, so the
+       slice is SIGNOFF OPEN
    * - ``signoff run signoff/wpf_slice.toml --release``
-     -
+     - SIGNOFF FAIL: slack (time_in hold) and the same stale row
+   * - ``signoff run signoff/wpf_top.toml --record``
+     - SIGNOFF FAIL on port skew, which had no pending row; open: ir, lvs (the well item, a tool fault), slack, electrical, levels; with the row added (a570be9) the clocks group run alone is OPEN, so the top is SIGNOFF OPEN
    * - ``signoff run signoff/wpf_top.toml --release``
-     -
+     - SIGNOFF FAIL: ir, lvs, slack, clocks, electrical, levels; 24 items passed
    * - ``make own-checks``
-     -
+     - xcheck, check-slvt, check-channels, check-clock-levels, the slice's scan shift, pin-order, check-scan-inputs and check-wells pass; check-ir-sum and flat-timing fail; the top's scan shift had not ended when these notes were written
    * - ``make handoff`` run name
-     -
-
-A release needs SIGNOFF PASS from the release run of both levels, which
-allows no pending row, and every own check passing.
+     - release_1
 
 Figures
 -------
-
-The current column gives the latest runs, which are not a release:
-slice_route_7, built from the RTL of c8d7cf7, and top_route_7, built on it
-from the RTL of b33277c. Both were signed off on the RTL of 48282fe, which
-differs from b33277c only in the form of the bank clock assertion.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - limit
-     - current
-     - run
-     - release
+     - release 1.0
    * - slice throughput, random pages, 10% marked
      - at least 2.9 events/cycle
      - 3.26
-     - bench ``workload``, slice_route_7
-     -
    * - tap to trigger, no bank contention
      - at most 10 cycles
      - 10
-     - bench ``latency``, slice_route_7
-     -
    * - slice setup, SS
      - met
-     - -79.2 ps
-     - slice_route_7
-     -
+     - +10.5 ps
    * - slice hold, FF
      - met
-     - -19.8 ps (func), -15.3 ps (shift)
-     - slice_route_7
-     -
+     - -19.9 ps on 44 time_in endpoints (func), +0.8 ps (shift)
    * - top setup, SS
      - met
-     - -1.6 ps
-     - top_route_7
-     -
+     - -3.6 ps on 2 endpoints
    * - top hold, FF
      - met
-     - +3.6 ps (func), -9.9 ps (shift)
-     - top_route_7
-     -
-   * - flat setup / hold, func
-     - met
-     - -85.7 ps at slow / -38.5 ps at fast
-     - ``make flat-timing`` on slice_route_7 and top_route_7
-     -
+     - +7.2 ps (func), +3.0 ps (shift)
+   * - top slew
+     - Liberty
+     - 16 pins over at SS, worst 511.1 ps
    * - port skew of the ``clk`` port registers, SS
      - at most 41.65 ps
-     - slice 32.0 ps, top 55.9 ps
-     - slice_route_7, top_route_7
-     -
+     - slice 30.1 ps, top 49.6 ps
+   * - flat setup / hold, func
+     - met
+     - -10.8 ps at slow / -2.8 ps at fast (``make flat-timing``)
    * - slice clock levels against the top
      - within 41.7 ps
-     - at most 24.0 ps after the top at slow, passes
-     - ``make check-clock-levels`` on slice_route_7 and top_route_7
-     -
-   * - slice power at the workload
-     - reported
-     - 32.1 mW
-     - slice_route_7
-     -
+     - +9.9 to +17.4 ps at slow, +1.5 to +9.0 ps at fast
+       (``make check-clock-levels``)
    * - top power at the workload, slices included
      - reported
-     - 180.8 mW
-     - top_route_7
-     -
-   * - static drop, slice, VDD / VSS
-     - 0.5%
-     - 0.33% / 0.32%
-     - slice_route_7
-     -
+     - 180.9 mW
    * - static drop, top, VDD / VSS
      - 2%
-     - 4.63% / 4.58%
-     - top_route_7
-     -
+     - 3.56% / 3.31%
    * - static drop, sum of levels, VDD / VSS
      - 2.5%
-     - 4.96% / 4.89%
-     - ``make check-ir-sum`` on slice_route_7 and top_route_7
-     -
+     - 3.89% / 3.60% (``make check-ir-sum``)
    * - top router violations, DRC, LVS
      - clean
      - 0 violations, DRC clean in 281 of 1,404 windows, no short (the
        well item is a tool fault)
-     - top_route_7
-     -
+   * - SLVT share, chip
+     - at most 32%
+     - 6.64% (``make check-slvt``)
+   * - channel between the slices of a pair
+     - at most 12 um
+     - 4.08 um (``make check-channels``)
+   * - slice power at the workload
+     - reported
+     - 32.0 mW
+   * - static drop, slice, VDD / VSS
+     - 0.5%
+     - 0.33% / 0.29%
    * - slice die area
      - at most 21,000 um2
      - 20,944 um2
-     - slice_route_7
-     -
-   * - slice and top utilization
-     - 53% (slice)
-     - slice 52.0% placed and 61.6% routed, top 65.9%
-     - slice_route_7, top_route_7
-     -
-   * - SLVT share, chip
-     - at most 32%
-     - 6.52%
-     - ``make check-slvt`` on slice_route_7 and top_route_7
-     -
-   * - channel between the slices of a pair
-     - at most 12 um
-     - 4.08 um
-     - ``make check-channels`` on top_route_7
-     -
-   * - scan chains, flushed
-     - every chain
-     - 13 of 13
-     - ``make scan-shift`` on slice_route_7 and top_route_7
-     -
+   * - slice utilization
+     - 53%, placed
+     - 61.6% routed
 
 Known misses
 ------------
-
-A release has none, because the release run of sign-off allows no pending
-row. The misses open on the latest runs are those of ``signoff/pending``,
-listed with their reasons in the hand-off note under "Pending items". Any
-miss that a release carries past that bar, with its reason and the run that
-shows it, is listed here:
 
 .. list-table::
    :header-rows: 1
 
    * - miss
      - reason
-     - run
-   * -
-     -
-     -
+   * - slice hold at ``time_in``, -19.9 ps at FF on 44 endpoints
+     - the time_now registers' clock wires move at every global route, and
+       the ECO stage's routed hold repair does not route clean
+   * - top setup, -3.6 ps at SS on 2 endpoints
+     - the ECO repair's estimates of the nets it changes read about 24 ps
+       better than their routes
+   * - top port skew, 49.6 ps at SS
+     - the ECO stage moved the top's mean arrival 38 ps earlier and left
+       a group of band port registers where the tree put them
+   * - top slew, 16 pins at SS
+     - one repeater in the spine drives two scan enable trunk buffers in
+       the band about 100 um away
+   * - top static drop, 3.56% / 3.31%, and the sum of levels
+     - the grid is thin at the spine's edges and over the band's top rows;
+       the straps of run top_ir_2 come after this release
+   * - flat timing, -10.8 ps setup at slow, -2.8 ps hold at fast
+     - the log outputs of ``u_slice1`` into the merge, and a hold path
+       inside the hierarchy
+   * - the top's well item of LVS
+     - a fault of the check (``tool:``), ``make check-wells`` stands in
+   * - the top's levels check
+     - waits for a slice that passes
 
 RTL
 ---
 
 The RTL was frozen at commit 41999aa. From there on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
-``git log -- rtl/`` shows four changes after the freeze:
+``git log -- rtl/`` shows four changes after the freeze, and release 1.0
+holds all four:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +198,3 @@ reason from a report, a review or a failing test, written in its commit.
      - the same assertion with case equality, with no logic changed
      - the four-state check (``make xcheck``) fired the plain form before
        the first reset, on an unknown chip enable
-
-slice_route_7 holds the clock gates of c8d7cf7, and top_route_7 was built
-from b33277c. A release is built from the RTL commit given above, and any
-RTL change after 48282fe is added to this table with its reason.

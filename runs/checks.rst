@@ -59,8 +59,9 @@ parsed fails, as does one whose tool crashes or times out. Scratch files go to
 Results on the current design
 -----------------------------
 
-On the routed databases of slice_route_7 and top_route_7 and the sign-off
-runs of both (each check run on its own target):
+On the routed databases and sign-off runs of release_1, in the
+``make own-checks`` of that ``make signoff`` (pin-order, check-scan-inputs
+and check-wells run on their own targets beside it):
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,8 @@ runs of both (each check run on its own target):
      - pass on both final netlists, each core scan input reaching one SI
        pin and each scan output a chain-end scan flop
    * - ``check-slvt``
-     - pass, 5.47% of the top's own cells, 6.52% of the chip
+     - pass, 5.30% of the top's own cells, 6.86% of the slice's, 6.64% of
+       the chip
    * - ``check-channels``
      - pass, both gaps 4.080 um, orientations as planned
    * - ``pin-order``
@@ -79,20 +81,20 @@ runs of both (each check run on its own target):
    * - ``check-wells``
      - pass, 13,584 taps, no merged n-well without one
    * - ``check-ir-sum``
-     - fails, 4.96% on VDD and 4.89% on VSS against 2.5% (slice 0.33% and 0.32%, top 4.63% and 4.58%)
+     - fails, 3.89% on VDD and 3.60% on VSS against 2.5% (slice 0.33% and
+       0.29%, top 3.56% and 3.31%)
    * - ``check-clock-levels``
-     - pass, the slices 13.4, 24.0, 23.8 and 13.3 ps after the top's mean
-       of 525.5 ps at slow, and 13.7, 3.9, 5.4 and 15.2 ps after 331.1 ps
-       at fast (top_route_6 failed with the slices 42 to 49 ps early)
+     - pass, the slices 10.4, 17.4, 16.9 and 9.9 ps after the top's mean
+       of 498.8 ps at slow, and 8.5, 1.5, 1.9 and 9.0 ps after 314.3 ps at
+       fast
    * - ``flat-timing``
-     - fails, func setup -85.7 ps at slow (inside the slices), hold
-       -26.7 ps at slow and -38.5 ps at fast, shift hold the same; at the
-       slice ports every group meets setup, and only the cfg inputs of
-       u_slice1 and u_slice2 miss hold (-11.0 and -13.0 ps at slow, -30.2
-       and -31.8 ps at fast); the table by instance and port group is in
-       ``build/checks/flat_timing/*.csv``
+     - fails, func setup -10.8 ps at slow (the log outputs of u_slice1),
+       hold -2.8 ps at fast in func and shift on a path at no slice port;
+       every port group meets hold by 10.1 ps or more; the table by
+       instance and port group is in ``build/checks/flat_timing/*.csv``
    * - ``scan-shift``
-     - pass on the routed netlists: the slice's two chains (6,140 flops each), then all eleven chains of the top with the slice netlist in place, no mismatch
+     - the slice's two chains pass (6,140 flops each); the top's eleven
+       chains had not ended their simulation when this table was written
    * - ``xcheck``
      - pass on the RTL of 48282fe, 456 core and 35 ``reg_clk`` samples,
        all known

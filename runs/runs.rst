@@ -355,3 +355,30 @@ Runs
      - 16
      - 0 router violations after the route and after the ECO; sign-off DRC pass
      - 4,983 um2 top cells, 66% with slices
+   * - release_1 (slice)
+     - wpf_slice
+     - ``make signoff`` from an empty build folder at 72a8e8a, synthesis to sign-off and ``--release``
+     - +10.5
+     - 0
+     - -19.9 (44 time_in endpoints); shift +0.8
+     - 0 after the final global route's incremental repair
+     - 0 router violations; sign-off DRC pass
+     - 8,336 um2 cells, 61.6% routed
+   * - release_1 (top)
+     - wpf_top
+     - the same run on the slice's views, synthesis to sign-off and ``--release``
+     - -3.6
+     - -7.1
+     - +7.2 (func), +3.0 (shift)
+     - 17
+     - 0 router violations after the route and after the ECO; sign-off DRC pass
+     - 4,991 um2 top cells, 66% with slices
+   * - top_ir_2
+     - wpf_top
+     - drop solved in scratch on grids rebuilt on top_route_10, and a global route of each on its clock tree database
+     - -19.2 to -48.2 (groute)
+     - not recorded
+     - -9.4 to -22.5 (groute)
+     - 37 to 99
+     - not reached
+     - not applicable

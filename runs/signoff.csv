@@ -2,31 +2,31 @@ name,figure,value
 wpf_slice,bench_lane_burst_latency_cycles,14
 wpf_slice,bench_slice_events_per_cycle,3.258
 wpf_slice,bench_trigger_latency_cycles,10
-wpf_slice,cell_area_um2,8333.14
+wpf_slice,cell_area_um2,8336.01
 wpf_slice,core_area_um2,19712.2
 wpf_slice,die_area_um2,20943.9
 wpf_slice,excepted_endpoints,0
 wpf_slice,exceptions,4
-wpf_slice,hold_slack_ns,-0.018534
+wpf_slice,hold_slack_ns,-0.019926
 wpf_slice,period_ns,0.833
-wpf_slice,power_mw,31.9855
-wpf_slice,setup_slack_ns,0.00991
+wpf_slice,power_mw,31.988
+wpf_slice,setup_slack_ns,0.010504
 wpf_slice,synth_cells,37562
 wpf_slice,timed_endpoints,51272
-wpf_slice,wire_length_um,582915
+wpf_slice,wire_length_um,583076
 wpf_top,bench_lane_burst_latency_cycles,14
 wpf_top,bench_slice_events_per_cycle,3.258
 wpf_top,bench_trigger_latency_cycles,10
-wpf_top,cell_area_um2,4983.18
+wpf_top,cell_area_um2,4990.87
 wpf_top,core_area_um2,134829
 wpf_top,die_area_um2,136421
 wpf_top,excepted_endpoints,352
 wpf_top,exceptions,18
-wpf_top,hold_slack_ns,-0.000395
+wpf_top,hold_slack_ns,0.00298
 wpf_top,max_delays_ns,10.833
 wpf_top,period_ns,0.833
-wpf_top,power_mw,181.025
-wpf_top,setup_slack_ns,-0.005152
+wpf_top,power_mw,180.871
+wpf_top,setup_slack_ns,-0.003646
 wpf_top,synth_cells,17898
 wpf_top,timed_endpoints,33712
-wpf_top,wire_length_um,1.22376e+06
+wpf_top,wire_length_um,1.22655e+06
