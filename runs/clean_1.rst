@@ -57,8 +57,7 @@ from a reused build folder, so that build repeats from a clean checkout::
     fail slew/func/SS: 13 pins over; worst _38953_/A2 0.3521 ns (at most 0.32)
     SIGNOFF OPEN wpf_slice (not signed off): 25 passed; open: slack, electrical
 
-The lock item reads N/A in this run (``there is no ../shared/lock``),
-because the clone does not lie beside the folder that holds the locked
+The lock item reads N/A in this run, because the clone does not lie beside the folder that holds the locked
 limits; ``signoff lock`` in the working checkout passed (0 of 2 locked files
 missing or changed). Apart from it the slice passes 25 groups, as in
 slice_route_9.

@@ -37,6 +37,25 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
   -number_of_straps 12
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 256.5 \
   -number_of_straps 12
+
+# SPINE EDGES AND BAND TOP ROWS
+# In top_route_10 the drop peaked at the transport registers along both
+# edges of the spine, up to 8 um from the nearest M5 strap, and at the
+# band's top rows under the slices, 10 um from an M7 strap. Two M5 straps
+# go along each spine edge, seven M7 straps halve the M7 pitch under the
+# south slices, and one M6 strap runs through the band's upper half. The M7
+# straps keep clear of the band's west end, where over the first port's
+# tap inputs they cost 21 ps of setup at global route (run top_ir_2).
+foreach offset {146.3 148.5 224.1 232.3} {
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset \
+    -number_of_straps 1
+}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 59.4 \
+  -number_of_straps 4
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 253.8 \
+  -number_of_straps 3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 40.5 \
+  -number_of_straps 1
 # M8 and M9 carry no signals, so the mesh is dense: at a 10.8 um pitch it
 # gave 1.7% of the top's drop, about half. The 1.1 um spacing keeps the
 # deck's 1 um rule for wide metal.
