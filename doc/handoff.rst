@@ -542,7 +542,7 @@ South-edge pin order
 
 The 2,977 south-edge pins run from west to east in the order that the
 Physalis-WPF interface document gives in its section "South-edge pin
-order". ``make pin-order`` finds all 2,977 in that order on top_route_7.
+order". ``make pin-order`` finds all 2,977 in that order on release_1.
 The north edge carries ``trig_out``, the register port, the clocks and the
 resets, and the scan ports sit on the west and east edges.
 
@@ -572,13 +572,12 @@ Power and supply
      - ``make check-ir-sum`` on release_1
    * - feed points on M9, VDD / VSS
      - 805 / 735
-     - top_route_7
+     - sign-off of release_1
 
 The slice's drop passes. The top's worst points lie at the west edge of the
 spine, at a cell of ``u_transport1`` on VDD (147.2, 139.6 um) and at a
 repeater (``place12026``) on VSS (147.2, 139.3 um). The top's drop and the
-sum of both levels miss their limits and stand under `Pending items`_. The
-feed points were not counted again on release_1.
+sum of both levels miss their limits and stand under `Pending items`_.
 
 The chip feeds the top through its M8 and M9 mesh (straps every 5.4 um).
 The drop analysis takes the supply at the M9 strap points under each 16 um
