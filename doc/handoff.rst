@@ -591,8 +591,7 @@ Scan
 The chains are stitched by ``flow/slice/scan.tcl`` and
 ``flow/top/scan.tcl``, and ``make scan-shift`` shifts 256 bits through
 each of them in simulation, with no mismatch on any of the 13 chains of
-slice_route_7 and top_route_7. On release_1 only the slice's part has a
-result so far, with no mismatch on its two chains. Every scan flop is an
+slice_route_7 and top_route_7. On release_1 all 13 chains pass as well. Every scan flop is an
 SDFH cell, which has only QN, so each flop inverts its data. ``<level>.stil`` describes the chains in
 STIL (IEEE 1450), as an ATPG tool reads a test protocol file: ``Signals``,
 ``SignalGroups``, a ``Timing`` block for shift at 10 ns, ``ScanStructures``

@@ -57,7 +57,7 @@ Each view has been read back by the tool that consumes it.
    * - ``signoff run signoff/wpf_top.toml --release``
      - SIGNOFF FAIL: ir, lvs, slack, clocks, electrical, levels; 24 items passed
    * - ``make own-checks``
-     - xcheck, check-slvt, check-channels, check-clock-levels, the slice's scan shift, pin-order, check-scan-inputs and check-wells pass; check-ir-sum and flat-timing fail; the top's scan shift had not ended when these notes were written
+     - xcheck, check-slvt, check-channels, check-clock-levels, scan-shift, pin-order, check-scan-inputs, check-wells and the scan shift of every chain pass; check-ir-sum and flat-timing fail
    * - ``make handoff`` run name
      - release_1
 

@@ -93,8 +93,8 @@ and check-wells run on their own targets beside it):
        every port group meets hold by 10.1 ps or more; the table by
        instance and port group is in ``build/checks/flat_timing/*.csv``
    * - ``scan-shift``
-     - the slice's two chains pass (6,140 flops each); the top's eleven
-       chains had not ended their simulation when this table was written
+     - pass: the slice's two chains (6,140 flops each), then all eleven
+       chains of the top, no mismatch
    * - ``xcheck``
      - pass on the RTL of 48282fe, 456 core and 35 ``reg_clk`` samples,
        all known

@@ -60,8 +60,8 @@ Times
      - 87
    * - ``make own-checks``
      - 06:41
-     - not ended at landing
-     - more than 30 (the top's scan shift)
+     - 07:53
+     - 72, 40 of them the top's scan shift
 
 Scratch analyses of other work shared the machine during the slice's
 route, so the slice took longer than the 80 minutes of clean_1.
@@ -233,9 +233,9 @@ databases:
        -23.2 ps), hold -2.8 ps at fast in func and shift (total -24.4 ps),
        shift at slow met
    * - ``scan-shift``
-     - the slice's two chains pass (6,140 flops each, 256 bits, no
-       mismatch); the top's eleven chains were still shifting when this
-       record was written, under the check's 4-hour limit
+     - pass: the slice's two chains (6,140 flops each), then the top's eleven
+       chains with the slice netlist in place, no mismatch (the top's
+       simulation ended at 07:46)
    * - ``pin-order``
      - pass, 2,977 south-edge pins in the stated order (run on its own
        beside the scan shift)

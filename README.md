@@ -64,7 +64,7 @@ pending rows, records and documents of that run.
 | SLVT share | at most 32% of cells | 6.64% chip, 5.30% top, 6.86% slice | `make check-slvt`, release_1 |
 | south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, release_1 |
 | scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, release_1 |
-| scan shift, all chains | every chain flushes | the slice's two chains pass (256 bits, no mismatch); the top's eleven chains were still shifting in simulation when these figures were written | `make scan-shift`, release_1 |
+| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, release_1 |
 | four-state reset | no unknown control output | pass | `make xcheck`, release_1 |
 
 ## What is closed and what is open
