@@ -268,6 +268,18 @@ foreach instance $slices {
 }
 close $csv
 
+# WORST PATHS
+# A flat miss can lie on no slice port, so the worst endpoints are listed
+# and the worst paths of each kind are kept in full.
+puts "worst setup endpoints:"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+puts "worst hold endpoints:"
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+sta::redirect_file_begin $out/${mode}_${corner}_paths.rpt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+
 # VERDICT
 if {[llength $unmatched]} {
   fail "no timed path through [join $unmatched {, }]"

@@ -183,6 +183,10 @@ puts "measured before the ECO: [elapsed]"
 # The delay of each buffer type is measured on placement estimates, which are
 # consistent with each other though not with the extracted wires, so only
 # their differences are used.
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -361,6 +365,131 @@ foreach slice $slices option $best {
 }
 puts "clock feeds set: [elapsed]"
 
+# PORT REGISTER LEAVES
+# Routed, the band's leaves spread twice as wide as the tree stage's
+# estimate: in release_1 the port registers lay from 49.6 ps before to 41.4 ps
+# after the mean at slow on the extracted wires (-18.2 to +27.5 ps at the tree
+# stage), and sign-off's port skew failed on 333 of them, the early leaves at
+# the foot of the spine. A leaf whose port registers lie more than 25 ps
+# before the mean gets up to two delay buffers ahead of its leaf buffer,
+# chosen from measured steps to bring it nearest 5 ps before the mean. The
+# late leaves are left alone. In scratch on the routed top of release_1, 23
+# early leaves took delays, and the port registers were then expected from
+# 28.2 ps before to 36.3 ps after the mean. Feeding the 21 late leaves from
+# one level higher as well loaded the nets above them, and the latest was
+# then expected 40.6 ps after it.
+set port_registers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -from [get_ports {tap_valid* tap_addr* tap_be* tap_wdata* tap_rdata*}]] {
+  lappend port_registers [get_full_name [[get_property $path endpoint] instance]]
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -to [get_ports {tap_ready* trace_* trig_out}]] {
+  lappend port_registers [get_full_name [[get_property $path startpoint] instance]]
+}
+set port_registers [lsort -unique $port_registers]
+
+proc leaf_offsets {leaves} {
+  set means {}
+  foreach corner {slow fast} { dict set means $corner [mean_clock_arrival clk $corner] }
+  set found [dict create]
+  dict for {name pins} $leaves {
+    foreach corner {slow fast} {
+      set total 0.0
+      foreach pin $pins { set total [expr {$total + [pin_arrival $pin $corner]}] }
+      dict set found $name $corner [expr {$total / [llength $pins] - [dict get $means $corner]}]
+    }
+  }
+  return $found
+}
+
+read_routed $route_spef
+set port_leaves [dict create]
+foreach cell $port_registers {
+  set pin [get_pins -quiet $cell/CLK]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  dict lappend port_leaves [$driver getName] [get_full_name $pin]
+}
+set routed_offsets [leaf_offsets $port_leaves]
+set early_leaves {}
+set late_leaves 0
+dict for {name offsets} $routed_offsets {
+  if {[dict get $offsets slow] < -25.0} { lappend early_leaves $name }
+  if {[dict get $offsets slow] > 30.0} { incr late_leaves }
+}
+puts "port register leaves: [dict size $port_leaves], [llength $early_leaves] more than 25 ps early, $late_leaves more than 30 ps late"
+
+# Steps of one delay buffer of each type ahead of each early leaf, on
+# placement estimates
+estimate_parasitics -placement
+set start_offsets [leaf_offsets $port_leaves]
+set trials {}
+foreach name $early_leaves {
+  dict set trials $name [add_feed_delay [$block findInst $name] BUFx2_ASAP7_75t_L clkbuf_eco_leaf_trial_[llength $trials]]
+}
+set leaf_steps [dict create]
+foreach master $delay_masters {
+  dict for {name trial} $trials { $trial swapMaster [[ord::get_db] findMaster $master] }
+  estimate_parasitics -placement
+  set offsets [leaf_offsets $port_leaves]
+  foreach name $early_leaves {
+    foreach corner {slow fast} {
+      dict set leaf_steps $name $master $corner \
+        [expr {[dict get $offsets $name $corner] - [dict get $start_offsets $name $corner]}]
+    }
+  }
+}
+dict for {name trial} $trials { remove_feed_delay [$block findInst $name] $trial }
+
+set leaf_delays 0
+foreach name $early_leaves {
+  set best {}
+  set best_error 1e30
+  foreach first $delay_masters {
+    foreach second [concat [list {}] $delay_masters] {
+      set chain [concat $first $second]
+      set slow [dict get $routed_offsets $name slow]
+      set fast [dict get $routed_offsets $name fast]
+      foreach master $chain {
+        set slow [expr {$slow + [dict get $leaf_steps $name $master slow]}]
+        set fast [expr {$fast + [dict get $leaf_steps $name $master fast]}]
+      }
+      if {$fast > 30.0} continue
+      set error [expr {abs($slow + 5.0) + 0.1 * [llength $chain]}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $chain $slow $fast]
+      }
+    }
+  }
+  if {![llength $best]} {
+    puts "port register leaf $name: no delay keeps it within 30 ps at fast"
+    continue
+  }
+  set leaf [$block findInst $name]
+  foreach master [lindex $best 0] {
+    add_feed_delay $leaf $master clkbuf_eco_leaf_[incr leaf_delays]
+  }
+  puts [format "port register leaf %s: %+.1f ps at slow, %+.1f at fast; %s ahead, expected %+.1f and %+.1f" $name \
+    [dict get $routed_offsets $name slow] [dict get $routed_offsets $name fast] [join [lindex $best 0] { }] \
+    [lindex $best 1] [lindex $best 2]]
+}
+
+estimate_parasitics -placement
+set moved_offsets [leaf_offsets $port_leaves]
+set low 1e30
+set high -1e30
+dict for {name offsets} $routed_offsets {
+  set slow [expr {[dict get $offsets slow] + [dict get $moved_offsets $name slow] - [dict get $start_offsets $name slow]}]
+  set low [expr {min($low, $slow)}]
+  set high [expr {max($high, $slow)}]
+}
+puts [format "port register leaves expected at slow from %.1f to %.1f ps around the mean" $low $high]
+puts "port register leaves set: [elapsed]"
+
 # TIMING REPAIR
 # The repairs run on the extracted wires. The global router is not started
 # until they are done, because a repair under its incremental update stopped
@@ -381,6 +510,70 @@ report_figures "clock feeds"
 # 660 ps. The case is lifted for the slew and load repair only.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
+
+# SLEW REPEATERS
+# On a routed net the repair adds no buffer: in scratch on the routed top
+# of release_1 it passed over all 16 pins that sign-off later found over
+# the limit, 7 on the enable tree and 9 on transport and merge nets, whose
+# routes ran two to three times their length between the pins. Each net
+# still over the limit gets one repeater halfway between its driver and the
+# loads more than 20 um from it, outside the slices, and is routed again.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set slice_boxes [lmap slice {u_slice0 u_slice1 u_slice2 u_slice3} {[$block findInst $slice] getBBox}]
+proc outside_slices {x y} {
+  global slice_boxes
+  foreach box $slice_boxes {
+    set margin 2000
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      set moves [list [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+        [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {
+        list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+      }]] 0]
+      return [lrange $best 1 2]
+    }
+  }
+  list $x $y
+}
+set repeaters 0
+dict for {name -} $slew_nets {
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    if {[get_property $pin direction] eq "output"} { set driver $iterm } else { lappend loads [list $pin $iterm] }
+  }
+  if {$driver eq ""} continue
+  lassign [centre_of [$driver getBBox]] driver_x driver_y
+  set far {}
+  set xs 0
+  set ys 0
+  foreach load $loads {
+    lassign $load pin iterm
+    lassign [centre_of [$iterm getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 20000} continue
+    lappend far $pin
+    incr xs $x
+    incr ys $y
+  }
+  if {![llength $far]} continue
+  lassign [outside_slices [expr {($driver_x + $xs / [llength $far]) / 2}] [expr {($driver_y + $ys / [llength $far]) / 2}]] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $name] -load_pins $far \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_slew_[incr repeaters] -net_name eco_slew_net_$repeaters
+}
+puts "slew repeaters: $repeaters on [dict size $slew_nets] nets over the limit"
 set_case_analysis 0 [get_ports scan_en]
 report_figures design
 # Setup by sizing first, then with buffers for what is left. In run

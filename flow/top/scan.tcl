@@ -374,9 +374,36 @@ proc split_tree {loads depth} {
     lappend inputs {*}[split_tree [lmap item $part {lindex $item 0}] [expr {$depth + 1}]]
   }
   if {[llength $inputs] >= 8} {
-    return [list [drive $trunk_master $inputs]]
+    return [drive_trunks $inputs]
   }
   return $inputs
+}
+
+# A trunk buffer drives buffers within 80 um of each other. One trunk net
+# of run release_1 joined 14 buffers from the band to the north of the spine,
+# 200 um apart, and their inputs saw up to 403 ps of slew at SS against 320.
+set max_trunk_span [expr {80 * $dbu}]
+proc drive_trunks {inputs} {
+  global trunk_master max_trunk_span
+  set ranked {}
+  foreach iterm $inputs {
+    set box [[$iterm getInst] getBBox]
+    lappend ranked [list $iterm [$box xMin] [$box yMin]]
+  }
+  set xs [lmap item $ranked {lindex $item 1}]
+  set ys [lmap item $ranked {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $inputs] == 1} {
+    return $inputs
+  }
+  if {$width + $height <= $max_trunk_span} {
+    return [list [drive $trunk_master $inputs]]
+  }
+  set ranked [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $ranked]
+  set half [expr {[llength $ranked] / 2}]
+  concat [drive_trunks [lmap item [lrange $ranked 0 [expr {$half - 1}]] {lindex $item 0}]] \
+    [drive_trunks [lmap item [lrange $ranked $half end] {lindex $item 0}]]
 }
 
 set enable_loads [$scan_en getITerms]
