@@ -504,6 +504,145 @@ proc report_macro_clocks {macro_gates file} {
 }
 report_macro_clocks $macro_gates $reports/cts_macro_clocks.rpt
 
+# TIME_IN LEAVES
+# The time_in registers aim 20 ps before the mean, but no free leaf near them
+# sees the clock that early. In release_1 they stayed 3 to 26 ps after the
+# mean at slow, spread from the pins to the log staging at the west end, and
+# time_in missed hold at FF by 19.9 ps on 44 of them, where the hold repair
+# could add no more cells. They are taken off the tree in groups of up to 12
+# within 30 um, and each group gets a leaf buffer of its own, fed beside a
+# driver higher up the register tree. Level and buffer are chosen by
+# measurement, closest to the aim at the slow corner.
+set port_skip {clk rst_n scan_en test_mode scan_in* scan_out*}
+set early_flops [port_registers $block $port_skip {time_in*}]
+if {[llength $early_flops] == 0} { error "no registers behind time_in" }
+set groups {}
+foreach flop [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $early_flops] {
+  lassign [centre [$flop getBBox]] x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set members [lindex $groups $index]
+    if {[llength $members] >= 12} continue
+    set near 1
+    foreach member $members {
+      lassign [centre [$member getBBox]] member_x member_y
+      if {abs($member_x - $x) + abs($member_y - $y) > 30 * $dbu} { set near 0; break }
+    }
+    if {$near} {
+      lset groups $index [linsert $members end $flop]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} { lappend groups [list $flop] }
+}
+
+set early_leaves {}
+set index 0
+foreach members $groups {
+  set xs 0
+  set ys 0
+  foreach member $members {
+    lassign [centre [$member getBBox]] x y
+    incr xs $x
+    incr ys $y
+  }
+  set x [expr {$xs / [llength $members]}]
+  set y [expr {$ys / [llength $members]}]
+  set chain [list [[[lindex $members 0] findITerm CLK] getNet]]
+  while {[set driver [driver_of [lindex $chain end]]] ne ""} {
+    lappend chain [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] time_in_leaf_[incr index]]
+  set net [odb::dbNet_create $block [$buffer getName]_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    set clock_iterm [$member findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+  }
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  lappend early_leaves [list $buffer $members [lrange $chain 1 end]]
+}
+puts "time_in registers: [llength $early_flops] in [llength $groups] groups"
+
+# A leaf buffer left without registers goes.
+set emptied 0
+for {set again 1} {$again} {} {
+  set again 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    remove_clock_buffer $block $driver
+    incr emptied
+    set again 1
+  }
+}
+puts "leaf buffers left without registers and removed: $emptied"
+
+# Trials: every group one level higher each round, with each buffer size.
+proc early_leaf_arrival {members} {
+  set total 0.0
+  foreach member $members { set total [expr {$total + [arrival [clock_pin $member] slow]}] }
+  expr {$total / [llength $members]}
+}
+set early_aim [expr {[mean_clock_arrival clk slow] - 20.0}]
+set early_best [dict create]
+set early_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+proc early_leaf_slew {members} {
+  set slew 0.0
+  foreach member $members { set slew [expr {max($slew, [get_property [clock_pin $member] slew_max])}] }
+  return $slew
+}
+for {set level 0} {$level < 12} {incr level} {
+  set active 0
+  foreach cell $early_cells {
+    foreach leaf $early_leaves {
+      lassign $leaf buffer members chain
+      set feed_net [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
+      if {[[$buffer getMaster] getName] ne $cell} { $buffer swapMaster [[ord::get_db] findMaster $cell] }
+      feed_branch $block $buffer $feed_net
+    }
+    estimate_parasitics -placement
+    foreach leaf $early_leaves {
+      lassign $leaf buffer members chain
+      if {$level >= [llength $chain]} continue
+      incr active
+      # A weak buffer on a long feed can be late enough but too slow at
+      # the pins: the clock slew limit is 60 ps at TT.
+      if {[early_leaf_slew $members] > 40.0} continue
+      set at [early_leaf_arrival $members]
+      set name [$buffer getName]
+      if {![dict exists $early_best $name] || abs($at - $early_aim) < abs([lindex [dict get $early_best $name] 2] - $early_aim)} {
+        dict set early_best $name [list $level $cell $at]
+      }
+    }
+  }
+  if {!$active} break
+}
+foreach leaf $early_leaves {
+  lassign $leaf buffer members chain
+  if {![dict exists $early_best [$buffer getName]]} { error "no feed for [$buffer getName] keeps its clock slew" }
+  lassign [dict get $early_best [$buffer getName]] level cell
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  feed_branch $block $buffer [lindex $chain $level]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach leaf $early_leaves {
+  lassign $leaf buffer members chain
+  lassign [dict get $early_best [$buffer getName]] level cell
+  set slew [early_leaf_slew $members]
+  puts [format "%s: %d registers, %s fed beside the driver of %s, %+.1f ps from the mean at slow (aim -20.0), clock slew %.1f ps" \
+    [$buffer getName] [llength $members] $cell [[lindex $chain $level] getName] \
+    [expr {[early_leaf_arrival $members] - $early_aim - 20.0}] $slew]
+}
+
 # PORT REGISTERS
 # Registers at the ports are brought within the window of the mean arrival.
 hang_port_registers $block 30.0 {time_in*} 20.0

@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 source flow/slice/plan.tcl
+source flow/slice/budget.tcl
 set sdc constraints/wpf_slice_func.sdc
 set ::clock_tree_built 1
 read_db build/wpf_slice/route.odb
@@ -50,6 +51,7 @@ proc report_figures {label} {
 # (run slice_eco_2), so it is read after them.
 extract build/wpf_slice/route.odb route
 read_sdc $sdc
+time_in_budget $sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -67,10 +69,14 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 # stopped OpenROAD 26Q2 in grt addDirtyNet (runs/slice_eco_1.rst). The
 # cells are swapped here through the database, one step a round, with the
 # clock gates left alone.
+# A time_in path takes no margin: its setup at slow and hold at fast add up
+# to 10 to 25 ps (global routes of run slice_route_11), and each swap on it
+# gives hold away at fast.
 proc failing_cells {margin} {
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $margin] {
+    if {[string match time_in* [get_full_name [get_property $path startpoint]]] && [get_property $path slack] >= 0} continue
     foreach point [get_property $path points] {
       set name [get_full_name [get_property $point pin]]
       set slash [string last / $name]
@@ -105,6 +111,64 @@ for {set round 1} {$round <= 8} {incr round} {
   report_figures "swap round $round, $moved cells"
   if {!$moved} break
 }
+
+# TIME_IN HOLD SWAP
+# Hold on time_in is then taken back by the same swap in reverse, SLVT to
+# LVT and LVT to RVT, one cell a path and a round, until the path holds by
+# 2 ps at fast or the next swap would cost it its setup at slow. The hold
+# repair below found no buffer small enough for the window of these paths
+# on the global routes of run slice_route_11 (RSZ-0064), where this swap took
+# the worst from -5.5 to -4.4 ps in scratch (20 swaps). Each path runs from
+# one time_in pin to one register, so a swap on it moves no other path.
+set slower {SL L L R}
+proc time_in_slack {end scene delay} {
+  set path [find_timing_paths -to $end -path_delay $delay -scenes $scene]
+  if {$path eq ""} { return "" }
+  get_property $path slack
+}
+set hold_swaps 0
+set done [dict create]
+for {set round 1} {$round <= 12} {incr round} {
+  set tried [dict create]
+  foreach path [find_timing_paths -from [get_ports {time_in[*]}] -path_delay min -scenes fast \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $done $end]} continue
+    set chosen ""
+    foreach point [lreverse [get_property $path points]] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash <= 0} continue
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+      if {![regexp {^(.*_ASAP7_75t)_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} continue
+      set target [[ord::get_db] findMaster ${base}_[dict get $slower $flavour]]
+      if {$target eq "NULL"} continue
+      set chosen [list $inst [$inst getMaster] $target]
+      break
+    }
+    if {$chosen eq ""} {
+      dict set done $end 1
+      continue
+    }
+    lassign $chosen inst before after
+    $inst swapMaster $after
+    dict set tried $end $chosen
+  }
+  if {![dict size $tried]} break
+  dict for {end chosen} $tried {
+    lassign $chosen inst before after
+    set setup [time_in_slack [get_pins $end] slow max]
+    if {$setup eq "" || $setup < 0.0} {
+      $inst swapMaster $before
+      dict set done $end 1
+    } else {
+      incr hold_swaps
+    }
+  }
+  report_figures "time_in hold swap round $round"
+}
+puts "time_in hold swaps: $hold_swaps"
 
 # Every changed cell must keep its footprint.
 set swapped 0
@@ -187,6 +251,7 @@ read_sdc constraints/wpf_slice_shift.sdc
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1
 report_figures "shift hold repair (shift mode)"
 read_sdc $sdc
+time_in_budget $sdc
 report_figures "shift hold repair"
 
 set new_cells 0
@@ -207,6 +272,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells: $new_cells new, $resized_cells resized"
+# In release_1 the route of this repair stopped twice on a pin without an
+# access point (DRT-1231) and ended with 185 violations over the slice. New
+# and resized cells keep a site clear on either side, so that they take no
+# access from the pins beside them.
+dict for {name -} $edited {
+  dpl::set_padding_inst [$block findInst $name] 1 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -307,6 +379,7 @@ if {$violations == 0} {
   # AFTER
   extract build/wpf_slice/eco.odb eco
   read_sdc $sdc
+  time_in_budget $sdc
   report_figures after
 } else {
   file rename -force build/wpf_slice/eco_swapped.odb build/wpf_slice/eco.odb

@@ -32,7 +32,9 @@ estimate_parasitics -global_routing
 # registers at FF where sign-off's sat 44 ps before them, and time_in then
 # missed sign-off's hold by 29.9 ps after a repair to a margin of 10 ps
 # (run slice_route_2).
+source flow/slice/budget.tcl
 read_sdc $sdc
+time_in_budget $sdc
 
 # PORT REGISTERS
 # Routed clock wires move the arrivals from the tree stage's estimate: the
@@ -146,6 +148,7 @@ report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 report_worst_slack -min -digits 1
 read_sdc $sdc
+time_in_budget $sdc
 
 set locked {}
 foreach inst [$block getInsts] {
