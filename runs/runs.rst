@@ -382,3 +382,21 @@ Runs
      - 37 to 99
      - not reached
      - not applicable
+   * - slice_route_11
+     - wpf_slice
+     - clock tree, global route and detailed route from release_1's scan database, with time_in leaves of their own and the time_in budget by corner; detailed route held one violation from its 41st iteration and had not ended when recorded
+     - -13.5 (groute)
+     - -79.7 (groute)
+     - -8.3 (groute)
+     - 0 after the final global route's incremental repair
+     - 1 router violation at the 53rd iteration
+     - not recorded
+   * - top_route_11
+     - wpf_top
+     - floorplan to sign-off on release_1's slice views, with the grid of top_ir_2, delays on early port register leaves, slew repeaters and a full detailed route in the ECO; sign-off without ``--record``
+     - +7.1
+     - 0
+     - -5.4 (7 endpoints, func and shift)
+     - 66
+     - 0 router violations after the route and after the ECO; sign-off DRC pass
+     - 5,007 um2 top cells, 66% with slices

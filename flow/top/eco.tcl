@@ -672,6 +672,27 @@ if {$unguided} {
 }
 puts "global route done: [elapsed]"
 
+# FULL DETAILED ROUTE
+# With the grid's straps along the spine edges, the detailed route of the
+# changed nets alone, around the wires of all others, stopped at 5,490
+# violations from its fourth to its 24th iteration (run top_route_11), most
+# of them shorts on M3 in the spine where the ECO cells stand. Every signal
+# wire is therefore removed and the whole top is routed again on its
+# guides, which the global route above kept for the unchanged nets.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![routable $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    error "[$net getName] has no route guide for the full detailed route"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "wires removed for the full detailed route: $rerouted"
+
 # An ECO detailed route can stop on a pin without an access point
 # (DRT-1231) on a net that was not edited. The router names the pin in its
 # log only, so the log is captured. The nets of that cell lose their wires

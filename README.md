@@ -8,29 +8,35 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top of release 1.0 after detailed route and ECO (run release_1)](runs/release_1_small.png)
+![wpf_top after detailed route and ECO (run top_route_11)](runs/top_route_11_small.png)
 
-The picture shows `wpf_top` of release 1.0 after its ECO stage (run
-release_1): the four slices in the arms, the spine between the pairs, and
-the south band under them with the tap pins along the south edge.
+The picture shows `wpf_top` after its ECO stage in run top_route_11: the
+four slices in the arms, the spine between the pairs, and the south band
+under them with the tap pins along the south edge.
 
 ## Targets and results
 
-Release 1.0 is not signed off. Its figures come from run release_1:
-`make signoff` from an empty build folder on a clean
-checkout of commit 72a8e8a, with `signoff run --release` beside it at both
-levels. The tag `v1.0` holds the same flow, constraints and RTL, with the
-pending rows, records and documents of that run.
+Nothing is signed off. Release 1.0 (tag `v1.0`) comes from run release_1:
+`make signoff` from an empty build folder on a clean checkout of commit
+72a8e8a, with `signoff run --release` beside it at both levels. The rows
+marked top_route_11 come from a later top build on release_1's slice views,
+with the top flow of commit dd99632 plus the ECO's full detailed route of
+the commit that records it (the grid of top_ir_2, delays on early port
+register leaves, slew repeaters). Its enable tree is still that of
+f063295.
 
-- slice: SIGNOFF FAIL on one stale pending row (slew now passes). With the
-  row removed (ed4eff8), the electrical and slack groups run again gave
-  electrical a pass and slack open, so the slice stands at SIGNOFF OPEN on
-  time_in hold alone.
-- top: SIGNOFF FAIL on port skew, which had no pending row. With the row
-  added (a570be9), the clocks group run again gave clocks OPEN under that row, so the
-  top stands at SIGNOFF OPEN.
-- `signoff run --release`, which allows nothing open, fails at both levels.
-- the project's own checks ran at the end of the same `make signoff`.
+- slice (release_1): SIGNOFF OPEN on time_in hold alone, once a stale
+  pending row is removed. The slice build of run slice_route_11 (time_in
+  registers on leaves of their own) had not finished its detailed route
+  when these figures were written, and has no sign-off.
+- top (top_route_11): SIGNOFF FAIL on two stale pending rows (slew and port
+  skew now pass). With the rows removed the top stands at SIGNOFF OPEN on
+  the drop, hold at FF (-5.4 ps on 7 endpoints), the wells tool row and the
+  slice's level.
+- `signoff run --release`, which allows nothing open, failed at both levels
+  in release_1.
+- the project's own checks ran at the end of release_1; flat timing, clock
+  levels and the drop sum ran again on top_route_11.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,18 +54,18 @@ pending rows, records and documents of that run.
 | slice routing, DRC, LVS, structure, port skew | clean | pass (port skew 30.1 ps) | release_1 |
 | slice power | estimate | 32.0 mW | release_1 |
 | slice static IR drop | 0.5% | 0.33% VDD, 0.29% VSS | release_1 |
-| top setup, SS | met | -3.6 ps on 2 endpoints (u_slice1 log_valid into the merge) | release_1 |
-| top hold, func and shift | met | +7.2 ps and +3.0 ps at FF | release_1 |
-| top slew | Liberty | 16 pins over at SS, worst 511.1 ps on the scan enable tree | release_1 |
-| top routing | clean | pass, 0 router violations after the route and after the ECO | release_1 |
-| top DRC | clean | pass | release_1 |
-| top LVS | clean | no short; the well item is a tool fault, `make check-wells` passes (13,584 taps, no untapped well) | release_1 |
-| top clocks | sign-off window, 60 ps clock pin slew | port skew 49.6 ps at SS against 41.65 ps (37.5 ps in top_route_10); clock pin slew 37.7 ps | release_1 |
-| top static IR drop | 2% | 3.56% VDD, 3.31% VSS, at the spine's west edge | release_1 |
-| top power | estimate | 180.9 mW with the four slices | release_1 |
-| static IR drop, sum of levels | 2.5% per rail | 3.89% VDD, 3.60% VSS | `make check-ir-sum`, release_1 |
-| flat timing, both levels and modes | met | func setup -10.8 ps at slow on the log outputs of u_slice1; hold -2.8 ps at fast in both modes, not at a slice port; shift meets at slow | `make flat-timing`, release_1 |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +10.4, +17.4, +16.9, +9.9 ps at slow | `make check-clock-levels`, release_1 |
+| top setup, SS | met | +7.1 ps (-3.6 ps in release_1) | top_route_11 |
+| top hold, func and shift | met | -5.4 ps at FF on 7 endpoints in both modes (tap_valid[1] into the band); +7.2 and +3.0 ps in release_1 | top_route_11 |
+| top slew | Liberty | pass, 0 pins over at SS, worst 315.1 ps (16 pins in release_1) | top_route_11 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_11 |
+| top DRC | clean | pass | top_route_11 |
+| top LVS | clean | no short; the well item is a tool fault (1,040 again with signoff 1.6d), `make check-wells` passes (13,584 taps in release_1) | top_route_11 |
+| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 36.4 ps at SS against 41.65 ps (49.6 ps in release_1); clock pin slew 50.6 ps | top_route_11 |
+| top static IR drop | 2% | 2.14% VDD, 2.26% VSS, at the spine's east edge (3.56% and 3.31% in release_1) | top_route_11 |
+| top power | estimate | 181.6 mW with the four slices | top_route_11 |
+| static IR drop, sum of levels | 2.5% per rail | 2.47% VDD (pass), 2.55% VSS | `make check-ir-sum`, top_route_11 with release_1's slice |
+| flat timing, both levels and modes | met | func setup -0.9 ps at slow (u_slice1 credit into the band); hold -5.4 ps at fast in both modes (the top's tap_valid[1] path), -3.7 ps inside u_slice3; shift meets at slow | `make flat-timing`, top_route_11 with release_1's slice |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +14.6, +20.5, +18.5, +12.9 ps at slow, +9.7, +3.6, +3.2, +13.2 ps at fast | `make check-clock-levels`, top_route_11 |
 | channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, release_1 |
 | SLVT share | at most 32% of cells | 6.64% chip, 5.30% top, 6.86% slice | `make check-slvt`, release_1 |
 | south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, release_1 |
@@ -97,7 +103,8 @@ Closed:
   IR drop and the die-area goal pass (release_1)
 - at the top: hold in both modes, routing, DRC, the gate-level bench,
   equivalence, structure, the RTL comparison, crossings, power, macros,
-  grid and clock pin slew pass (release_1)
+  grid and clock pin slew pass (release_1); setup, slew and port skew pass
+  in top_route_11, which misses hold instead
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
   pin order, the scan-port proof, the four-state check and the top's
@@ -107,7 +114,9 @@ Closed:
   handoff`) and the release notes
 
 Open (each stands in `signoff/pending` with its figure and cause). Release
-1.0 carries every one of them:
+1.0 carries every one of them, with its own figures, and also the top's
+setup (-3.6 ps), slew (16 pins) and port skew (49.6 ps), which pass in
+top_route_11:
 
 - slice hold at time_in, -19.9 ps at FF on 44 endpoints (setup met). The
   time_now registers hang on the free registers' branch, which shares only
@@ -118,37 +127,34 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
   (slice_route_8), leaf buffers of their own one level up the tree
   (slice_route_10), and a routed hold repair in the ECO stage (slice_eco_3
   and release_1: the route ends with 185 to 230 violations, so the repair
-  is not kept). In release_1 every failing register has 42 to 166 ps of
-  setup in the ECO stage, so hold cells would mend it once their route is
-  clean.
-- top setup -3.6 ps at SS on 2 endpoints (u_slice1 log_valid into the
-  merge). Attempts: the ECO repair at 10 ps (top_route_10, -5.2 ps) and at
-  20 ps (release_1, -3.6 ps); the changed nets read about 24 ps better on
-  their estimates than routed. Met in top_route_9 on the views of clean_1.
-- top port skew 49.6 ps at SS against 41.65 ps (release_1; 37.5 ps and
-  passing in top_route_10). The ECO stage's heavier repair and its clock
-  feeds took the top's mean 38 ps earlier, and a group of band port
-  registers stayed where the tree put them.
-- top slew, 16 pins at SS (worst 511.1 ps) at the inputs of scan enable
-  trunk buffers in the band, fed by one repeater in the spine about 100 um
-  away. Attempts: placement repair (top_route_6), the ECO stage in func
-  mode (top_route_7), the ECO stage with the enable case lifted
-  (top_route_9, 23 pins), enable leaves split by span (top_route_10, 14
-  pins), and the enable wires cut every 130 um at the scan stage
-  (release_1, 16 pins).
-- static IR drop at the top, 3.56% VDD and 3.31% VSS against 2%, and so the
-  sum of the levels (3.89% and 3.60% against 2.5%). The worst point is at
-  the spine's west edge (147.2, 139.6 um). Attempts: the grid of top_ir_1
-  (top_route_6), the transport placement (top_route_7), band straps
-  doubled up to the spine (top_route_8), 30 um short of it (top_route_9)
-  and 20 um short (top_route_10). Straps along the spine's edges and over
-  the band's top rows solved to 2.12% on VDD in scratch (top_ir_2); they
-  are in the flow after release 1.0 and have not been routed yet.
-- flat timing: setup -10.8 ps at slow (total -23.2 ps) on the log outputs
-  of u_slice1 into the merge, and hold -2.8 ps at fast (total -24.4 ps) in
-  both modes on a path that is not at a slice port, since every port group
-  holds by 10.1 ps or more (release_1). The check reports the port groups
-  and the worst slack, not the failing hold path.
+  is not kept). In slice_route_11 each group of time_in registers got a
+  leaf buffer of its own aimed 20 ps before the mean, and the stage
+  sessions count the time_in budget by corner as sign-off does: hold at
+  global route went from -24.3 to -8.3 ps, but each path's setup at slow and
+  hold at fast add up to only 10 to 25 ps, and no hold buffer fits
+  (RSZ-0064). That build has not reached its ECO yet.
+- top hold -5.4 ps at FF on 7 endpoints in both modes, the worst tap_valid[1]
+  into u_band0/event_valid[1] on a late leaf at the band's west end
+  (top_route_11; setup, which missed by 3.6 ps in release_1, is met at
+  +7.1 ps). The ECO stage read +8.1 ps or better after its repair, because
+  with both corners loaded the SDC counts the port budgets from a
+  two-corner compromise register, not from the one nearest each corner's
+  mean as sign-off does. The slice's stage sessions set their time_in
+  budget by corner since slice_route_11; the top's ECO does not yet.
+- static IR drop at the top, 2.14% VDD and 2.26% VSS against 2%
+  (top_route_11, at the spine's east edge), and so the sum of the levels on
+  VSS (2.55% against 2.5%; VDD passes at 2.47%). Attempts: band straps up to
+  the spine (top_route_8 to top_route_10, 3.84% at best), the release_1
+  grid (3.56%), and straps along the spine's edges, under the south slices
+  and over the band (top_ir_2, top_route_11). The new straps took global
+  route overflow from 17 to 66 and made the ECO's route of its changed nets
+  stall at 5,490 violations, so the ECO now routes the whole top again on
+  its guides.
+- flat timing (top_route_11 with release_1's slice): func setup -0.9 ps at
+  slow on the credit output of u_slice1 into the band, and hold -5.4 ps at
+  fast in both modes on the top's own tap_valid[1] path, then -3.7 ps on
+  port queue entry registers inside u_slice3, which the slice alone holds.
+  The check now lists its worst endpoints.
 - the top's levels check waits for a slice that passes
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
   1,040 n-wells inside the slices as untapped); `make check-wells` stands
