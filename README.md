@@ -20,10 +20,9 @@ Nothing is signed off. Release 1.0 (tag `v1.0`) comes from run release_1:
 `make signoff` from an empty build folder on a clean checkout of commit
 72a8e8a, with `signoff run --release` beside it at both levels. The rows
 marked top_route_11 come from a later top build on release_1's slice views,
-with the top flow of commit dd99632 plus the ECO's full detailed route of
-the commit that records it (the grid of top_ir_2, delays on early port
-register leaves, slew repeaters). Its enable tree is still that of
-f063295.
+with the top ECO script of commit 3237645 on a checkout of f063295 (the
+grid of top_ir_2, delays on early port register leaves, slew repeaters and
+the ECO's full detailed route). Its enable tree is still that of f063295.
 
 - slice (release_1): SIGNOFF OPEN on time_in hold alone, once a stale
   pending row is removed. The slice build of run slice_route_11 (time_in
