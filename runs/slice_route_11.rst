@@ -5,9 +5,10 @@ The slice was built again from its scan database (release_1's) with
 ``make slice-views`` at 8 threads: the clock tree stage with the time_in
 leaves below, then the global route stage with the time_in budget set by
 corner. The detailed route did not converge: it held one M3 spacing
-violation from its 41st iteration on, and its 49th iteration alone ran for
-about an hour. It was still running at the time of this record, so nothing
-after the global route is measured here. Scratch sessions on this run's
+violation from its 41st iteration on, its 49th iteration alone ran for
+about an hour, and 3 hours 20 minutes after it started it was in its 53rd
+iteration, still with that violation. Nothing after the global route is
+measured here. Scratch sessions on this run's
 global-route database read the time_in window and tried three repairs on
 it.
 
