@@ -160,8 +160,7 @@ after repairing hold to a 10 ps margin. With both corners loaded, the SDC
 counts the port budgets from the register nearest the mean at both corners
 at once, not from the one nearest each corner's mean as sign-off does, the
 same cause that read 23.9 ps of time_in setup away in the slice
-(slice_route_11). The slice's stage sessions now set their time_in budget by
-corner; the top's ECO does not yet.
+(slice_route_11). See the last section.
 
 Own checks on this build
 ------------------------
@@ -191,3 +190,23 @@ What failed or went unchecked: the scan stage's span rule for enable trunk
 buffers (dd99632) is not in this build; the top ECO's port budgets still
 count from the two-corner register; the drop misses 2% on both rails, now at
 the spine's east edge beside the register tree's repeaters.
+
+Port budgets by corner (scratch, after sign-off)
+------------------------------------------------
+
+This build's routed and extracted ECO database was opened again with both
+corners loaded. Counted from the two-corner register, hold at fast read
++8.1 ps at u_band0/event_valid[1]. With the eight core port budgets of the
+SDC set again by corner (maximum delays from the register nearest the slow
+mean, minimum delays from the one nearest the fast mean), the same session
+read sign-off's figures::
+
+    two-corner reference: hold at fast on u_band0/event_valid[1] 8.1 ps; worst hold at fast 8.1
+    two-corner reference: worst setup at slow 7.1 ps
+    core port budgets set by corner: 8, maximum from u_band3/event_addr[71]$_DFF_P_/CLK, minimum from u_transport1/tap_rdata[143]$_DFF_P_/CLK
+    budgets by corner: hold at fast on u_band0/event_valid[1] -5.4 ps; worst hold at fast -5.4
+    budgets by corner: worst setup at slow 7.1 ps
+
+The minimum's register is the one sign-off's hold path starts from. The
+ECO stage now sets the budgets so before it measures and repairs; no build
+has run with it yet.

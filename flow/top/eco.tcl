@@ -166,6 +166,8 @@ foreach stem {SS FF} {
 
 set route_spef [extract $build/route.odb route]
 read_routed $route_spef
+source flow/top/budget.tcl
+core_budgets_by_corner $::env(TOP_SDC)
 report_figures before
 set before_levels [clock_levels before $route_spef]
 puts "measured before the ECO: [elapsed]"

@@ -191,7 +191,7 @@ $(TOP_BUILD)/route.odb: $(TOP_SIGNATURES)/route.sig
 TOP_SLICE_FINAL_ODB := build/wpf_slice/final.odb
 TOP_SLICE_NETLIST := build/wpf_slice/final.v
 
-$(TOP_SIGNATURES)/eco.sig: $(TOP_BUILD)/route.odb $(TOP_CORNER_SCRIPTS) flow/top/eco.tcl \
+$(TOP_SIGNATURES)/eco.sig: $(TOP_BUILD)/route.odb $(TOP_CORNER_SCRIPTS) flow/top/eco.tcl flow/top/budget.tcl \
     flow/common/extract_session.tcl scripts/check_clock_levels.tcl scripts/flat_timing.tcl FORCE
 	$(call top_signature,$(TOP_VIEW_FILES) $(TOP_SLICE_FINAL_ODB) $(TOP_SLICE_NETLIST))
 

@@ -139,7 +139,9 @@ top_route_11:
   with both corners loaded the SDC counts the port budgets from a
   two-corner compromise register, not from the one nearest each corner's
   mean as sign-off does. The slice's stage sessions set their time_in
-  budget by corner since slice_route_11; the top's ECO does not yet.
+  budget by corner since slice_route_11, and the top's ECO stage now sets
+  its core port budgets so too (in scratch on top_route_11's database the
+  session then read sign-off's -5.4 ps); no top build has run with it yet.
 - static IR drop at the top, 2.14% VDD and 2.26% VSS against 2%
   (top_route_11, at the spine's east edge), and so the sum of the levels on
   VSS (2.55% against 2.5%; VDD passes at 2.47%). Attempts: band straps up to
