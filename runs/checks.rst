@@ -99,6 +99,30 @@ and check-wells run on their own targets beside it):
      - pass on the RTL of 48282fe, 456 core and 35 ``reg_clk`` samples,
        all known
 
+Later, on the top of top_route_11 (the new grid and ECO, on release_1's
+slice views and with release_1's slice sign-off in place), three checks
+ran again; the others were not run on that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-ir-sum``
+     - fails on VSS only: 2.47% on VDD and 2.55% on VSS against 2.5%
+       (slice 0.33% and 0.29%, top 2.14% and 2.26%)
+   * - ``check-clock-levels``
+     - pass, the slices 14.6, 20.5, 18.5 and 12.9 ps after the top's mean
+       of 511.2 ps at slow, and 9.7, 3.6, 3.2 and 13.2 ps after 322.4 ps at
+       fast
+   * - ``flat-timing``
+     - fails, func setup -0.9 ps at slow (u_slice1's credit output into
+       u_band1/credit_q[1][1]), hold -5.4 ps at fast in func and shift (the
+       top's tap_valid[1] path, as in its sign-off) and -3.7 ps on port
+       queue entry registers inside u_slice3; shift meets at slow. The
+       check now lists its five worst setup and hold endpoints and keeps
+       the worst paths in ``build/checks/flat_timing/*_paths.rpt``
+
 Seen to fail
 ------------
 
