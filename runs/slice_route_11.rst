@@ -69,11 +69,15 @@ setup, or the other way round::
     time_now[44]$_DFF_P_/D           17.9     -5.5
     time_now[30]$_DFF_P_/D          -14.9     27.9
 
-The time_now registers stand 20 ps before the mean at slow but up to 18 ps
-after the fast reference: the free tree is slower against the gated
-branches at fast than at slow, so a leaf aimed at slow misses its aim at
-fast. The time_in path itself (seven BUFx2 hold buffers and the port buffer)
-costs about 2.5 times its fast delay at slow.
+A leaf aimed 20 ps before the mean at slow is only about 7 ps before it at
+fast (time_in_leaf_8: -22.9 ps at slow, -7.4 ps at fast on these routes).
+Fed from higher up the tree, the leaf reaches its registers over a longer
+wire, and wire delay does not shrink at the fast corner as cell delay does.
+The free and gated branches as a whole stay 8.5 ps (slow) and 10.0 ps
+(fast) apart, so the tree is not the cause. With the 5% derate on each
+clock path, the capture clock of time_now[44] arrives 17.7 ps after the
+reference register's at fast. The time_in path itself (seven BUFx2 hold
+buffers and the port buffer) costs about 2.5 times its fast delay at slow.
 
 Repairs tried on the window (scratch, this run's global routes)
 ----------------------------------------------------------------
