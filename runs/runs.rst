@@ -400,3 +400,12 @@ Runs
      - 66
      - 0 router violations after the route and after the ECO; sign-off DRC pass
      - 5,007 um2 top cells, 66% with slices
+   * - top_route_12
+     - wpf_top
+     - grid to sign-off on release_1's slice views, with one more M7 strap along the spine's east edge, the enable trunk span rule and the ECO's port budgets by corner; sign-off without ``--record``
+     - +3.8
+     - 0
+     - +7.5
+     - 104
+     - 0 router violations after the route and after the ECO; sign-off DRC pass
+     - top cells and slices as in top_route_11 (65% placed)

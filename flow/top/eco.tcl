@@ -520,9 +520,15 @@ repair_design -slew_margin 15 -cap_margin 10
 # routes ran two to three times their length between the pins. Each net
 # still over the limit gets one repeater halfway between its driver and the
 # loads more than 20 um from it, outside the slices, and is routed again.
+# The full route below changes the wires again: in top_route_12 a tap net
+# of 105 um into a spine repeater came out 11.7 ps over the limit, with no
+# repeater. Nets within 30 ps of the 320 ps limit are taken as well, by a
+# design limit that is set back to the Liberty value after the report.
+set_max_transition 290 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
 set slew_nets [dict create]
 foreach line [split $slew_report "\n"] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {

@@ -56,6 +56,16 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offs
   -number_of_straps 3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 40.5 \
   -number_of_straps 1
+
+# SPINE EAST EDGE
+# In top_route_11 the drop peaked at 15.8 mV on the clk_regs leaf buffers
+# and transport cells along the spine's east edge (x 210 to 236 um, y 90 to
+# 130 um), where the last M7 strap of the spine stands 13 um from the edge
+# and the current crosses that far on M6. One more M7 strap 5 um inside the
+# edge halves that distance. The west edge, 12 um from its strap, peaked at
+# 12.2 mV and keeps its grid.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 229.0 \
+  -number_of_straps 1
 # M8 and M9 carry no signals, so the mesh is dense: at a 10.8 um pitch it
 # gave 1.7% of the top's drop, about half. The 1.1 um spacing keeps the
 # deck's 1 um rule for wide metal.
