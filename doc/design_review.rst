@@ -191,7 +191,9 @@ run.
        stays the one rebudget.
      - ``make check-clock-levels`` and ``make flat-timing`` after the top's
        ECO stage, slice hold at sign-off; the clock levels pass
-       (top_route_7), ``time_in`` hold is still -19.8 ps
+       (top_route_7, and top_route_12 at both corners), and ``time_in``
+       hold passes at sign-off with the paths in SLVT (slice_route_12,
+       +1.0 ps at FF)
    * - C5
      - The die of 144.72 um square (20,944 um2) lies under the 21,000 um2
        goal, and the next outline on the 2.16 um grid is 21,574 um2.

@@ -409,3 +409,12 @@ Runs
      - 104
      - 0 router violations after the route and after the ECO; sign-off DRC pass
      - top cells and slices as in top_route_11 (65% placed)
+   * - slice_route_12
+     - wpf_slice
+     - detailed route from slice_route_11's global route (stops at 40 iterations), ECO with the time_in paths in SLVT and a full route of every signal wire, GDS, views and sign-off; a third ECO attempt after two that were stopped or not kept
+     - -16.8 (sign-off, time_now[37] alone)
+     - -16.8
+     - +1.0 (sign-off, FF)
+     - 0 (ECO's global route of its changed nets)
+     - 2 after the route stage, 0 after the ECO; sign-off DRC pass
+     - 8,353 um2 cells, 61.7% routed

@@ -69,9 +69,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 # stopped OpenROAD 26Q2 in grt addDirtyNet (runs/slice_eco_1.rst). The
 # cells are swapped here through the database, one step a round, with the
 # clock gates left alone.
-# A time_in path takes no margin: its setup at slow and hold at fast add up
-# to 10 to 25 ps (global routes of run slice_route_11), and each swap on it
-# gives hold away at fast.
+# A time_in path that meets setup is left to the time_in step below.
 proc failing_cells {margin} {
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -111,64 +109,6 @@ for {set round 1} {$round <= 8} {incr round} {
   report_figures "swap round $round, $moved cells"
   if {!$moved} break
 }
-
-# TIME_IN HOLD SWAP
-# Hold on time_in is then taken back by the same swap in reverse, SLVT to
-# LVT and LVT to RVT, one cell a path and a round, until the path holds by
-# 2 ps at fast or the next swap would cost it its setup at slow. The hold
-# repair below found no buffer small enough for the window of these paths
-# on the global routes of run slice_route_11 (RSZ-0064), where this swap took
-# the worst from -5.5 to -4.4 ps in scratch (20 swaps). Each path runs from
-# one time_in pin to one register, so a swap on it moves no other path.
-set slower {SL L L R}
-proc time_in_slack {end scene delay} {
-  set path [find_timing_paths -to $end -path_delay $delay -scenes $scene]
-  if {$path eq ""} { return "" }
-  get_property $path slack
-}
-set hold_swaps 0
-set done [dict create]
-for {set round 1} {$round <= 12} {incr round} {
-  set tried [dict create]
-  foreach path [find_timing_paths -from [get_ports {time_in[*]}] -path_delay min -scenes fast \
-      -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0] {
-    set end [get_full_name [get_property $path endpoint]]
-    if {[dict exists $done $end]} continue
-    set chosen ""
-    foreach point [lreverse [get_property $path points]] {
-      set name [get_full_name [get_property $point pin]]
-      set slash [string last / $name]
-      if {$slash <= 0} continue
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
-      if {![regexp {^(.*_ASAP7_75t)_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} continue
-      set target [[ord::get_db] findMaster ${base}_[dict get $slower $flavour]]
-      if {$target eq "NULL"} continue
-      set chosen [list $inst [$inst getMaster] $target]
-      break
-    }
-    if {$chosen eq ""} {
-      dict set done $end 1
-      continue
-    }
-    lassign $chosen inst before after
-    $inst swapMaster $after
-    dict set tried $end $chosen
-  }
-  if {![dict size $tried]} break
-  dict for {end chosen} $tried {
-    lassign $chosen inst before after
-    set setup [time_in_slack [get_pins $end] slow max]
-    if {$setup eq "" || $setup < 0.0} {
-      $inst swapMaster $before
-      dict set done $end 1
-    } else {
-      incr hold_swaps
-    }
-  }
-  report_figures "time_in hold swap round $round"
-}
-puts "time_in hold swaps: $hold_swaps"
 
 # Every changed cell must keep its footprint.
 set swapped 0
@@ -232,6 +172,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set locations [$inst getName] [$inst getLocation]
 }
+
+source flow/slice/time_in.tcl
+time_in_to_slvt 3.0 3.0
+report_figures "time_in paths in SLVT"
 
 # Hold keeps 6 ps for the slice inside the top: flat at FF, with the top's
 # clock feed at the slice's clock pin, hold inside the slices of run
@@ -319,23 +263,46 @@ dict for {name net} $changed {
 }
 global_route -allow_congestion -verbose -congestion_report_file $reports/eco_congestion.rpt
 
+# FULL DETAILED ROUTE
+# The route of the changed nets alone, around the wires of all others,
+# stopped three times on a pin without an access point (DRT-1231, on the
+# SE pins of a staging register and of time_now[22]) and began again each
+# time with 3,800 to 4,100 violations (run slice_route_12, 584 nets). Every
+# signal wire is removed and the whole slice is routed again on its guides,
+# which the global routes kept for the unchanged nets, as the top's ECO
+# does. The route stage needed about 30 iterations to come down to its
+# last two violations, so this route may take 40.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![routable $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    error "[$net getName] has no route guide for the full detailed route"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "wires removed for the full detailed route: $rerouted"
+
 # An ECO detailed route can stop on a pin without an access point
 # (DRT-1231), on a net that was not edited: slice_eco_2 stopped so on a port
 # queue register's SE pin. The router names the pin in its log only, so the
 # log is captured. The nets of that cell lose their wires too, and the route
 # runs again.
-proc route_details {} {
+proc route_details {{iterations 24}} {
   global reports
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $iterations -verbose 1
   } message]
   set log [utl::teeStringEnd]
   if {$failed} {
     return -code error "$message\n$log"
   }
 }
-for {set attempt 1} {[catch route_details message]} {incr attempt} {
+for {set attempt 1} {[catch {route_details 40} message]} {incr attempt} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
   if {$attempt > 3 || ![llength $pins]} {
     error "detailed route failed: $message"
@@ -357,6 +324,7 @@ for {set attempt 1} {[catch route_details message]} {incr attempt} {
   }
   puts "attempt $attempt: wires removed from $again more nets"
 }
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[routable $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
@@ -372,7 +340,15 @@ close $source
 puts "router violations after the ECO: $violations"
 global_connect
 save_stage build/wpf_slice/eco_repaired.odb
-if {$violations == 0} {
+
+# The route stage may leave a few violations of its own (two on M3 beside
+# supply via stacks in slice_route_12, which routing their nets again did
+# not clear). The repair is kept when its route leaves no more than that.
+set source [open $reports/route_drc.rpt]
+set route_violations [regexp -all -line {^violation type:} [read $source]]
+close $source
+puts "router violations left by the route stage: $route_violations"
+if {$violations <= $route_violations} {
   file rename -force build/wpf_slice/eco_repaired.odb build/wpf_slice/eco.odb
   puts "routed repair kept"
 
@@ -388,20 +364,5 @@ if {$violations == 0} {
 file delete build/wpf_slice/eco_swapped.odb build/wpf_slice/eco_repaired.odb
 
 # TIME_IN WINDOW
-# Setup at the slow corner against hold at the fast corner for every register
-# behind time_in, both counted from the reference register of the budget.
-set window [open $reports/eco_time_in_window.rpt w]
-puts $window "reference: [join [array names ::clock_arrival::chosen] { }]"
-puts $window [format "%-28s %12s %12s" endpoint "setup slow" "hold fast"]
-set window_slack [dict create]
-foreach {scene delay} {slow max fast min} {
-  foreach path [find_timing_paths -from [get_ports {time_in[*]}] -path_delay $delay -scenes $scene \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    dict set window_slack [get_full_name [get_property $path endpoint]] $delay [get_property $path slack]
-  }
-}
-foreach end [lsort -dictionary [dict keys $window_slack]] {
-  puts $window [format "%-28s %12.1f %12.1f" $end [dict get $window_slack $end max] [dict get $window_slack $end min]]
-}
-close $window
+time_in_window $reports/eco_time_in_window.rpt
 report_stage eco

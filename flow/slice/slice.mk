@@ -44,7 +44,8 @@ SLICE_SCAN_STAMP := $(call slice_stamp,scan,flow/slice/scan.tcl $(SLICE_OPEN))
 SLICE_CTS_STAMP := $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_ports.tcl $(SLICE_CORNERS))
 SLICE_GROUTE_STAMP := $(call slice_stamp,groute,flow/slice/groute.tcl flow/slice/clock_ports.tcl flow/slice/budget.tcl $(SLICE_CORNERS))
 SLICE_ROUTE_STAMP := $(call slice_stamp,route,flow/slice/route.tcl $(SLICE_CORNERS))
-SLICE_ECO_STAMP := $(call slice_stamp,eco,flow/slice/eco.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
+SLICE_ECO_STAMP := $(call slice_stamp,eco,flow/slice/eco.tcl flow/slice/budget.tcl flow/slice/time_in.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
+SLICE_TRIM_STAMP := $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS))
 SLICE_FINAL_STAMP := $(call slice_stamp,final,flow/slice/final.tcl flow/common/open.tcl)
 SLICE_GDS_STAMP := $(call slice_stamp,gds,$(KLAYOUT_TEMPLATE) $(SLICE_STREAM_SCRIPT),$(SLICE_GDS_FILES) $(SLICE_LEFS))
 SLICE_EXTRACT_STAMP := $(call slice_stamp,extract,flow/slice/extract.tcl flow/common/open.tcl)
@@ -127,7 +128,12 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROUTE_STAMP)
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb $(SLICE_ECO_STAMP)
 	$(call slice_stage,eco)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb $(SLICE_FINAL_STAMP)
+# Hold buffers out of time_in paths that the ECO's full route left short
+# of setup, and a route of the joined nets.
+$(SLICE_BUILD)/trimmed.odb: $(SLICE_BUILD)/eco.odb $(SLICE_TRIM_STAMP)
+	$(call slice_stage,trim)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/trimmed.odb $(SLICE_FINAL_STAMP)
 	$(call slice_stage,final)
 
 # The .lyt names its LEFs relative to the DEF's folder. Streamed with paths
@@ -172,12 +178,13 @@ build/signoff/wpf_slice/report.json: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/syn
 	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
 
-.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-final slice-views slice-signoff
+.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-trim slice-final slice-views slice-signoff
 slice-scan: $(SLICE_BUILD)/scan.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-groute: $(SLICE_BUILD)/groute.odb
 slice-route: $(SLICE_BUILD)/route.odb
 slice-eco: $(SLICE_BUILD)/eco.odb
+slice-trim: $(SLICE_BUILD)/trimmed.odb
 slice-final: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/route.png
 slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/wpf_slice_$(corner).lib) \
   $(SLICE_BUILD)/reports/macro_clocks.rpt
