@@ -8,9 +8,9 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top after detailed route and ECO (run top_route_11)](runs/top_route_11_small.png)
+![wpf_top after detailed route and ECO (run top_route_12)](runs/top_route_12_small.png)
 
-The picture shows `wpf_top` after its ECO stage in run top_route_11: the
+The picture shows `wpf_top` after its ECO stage in run top_route_12: the
 four slices in the arms, the spine between the pairs, and the south band
 under them with the tap pins along the south edge.
 
@@ -18,24 +18,24 @@ under them with the tap pins along the south edge.
 
 Nothing is signed off. Release 1.0 (tag `v1.0`) comes from run release_1:
 `make signoff` from an empty build folder on a clean checkout of commit
-72a8e8a, with `signoff run --release` beside it at both levels. The rows
-marked top_route_11 come from a later top build on release_1's slice views,
-with the top ECO script of commit 3237645 on a checkout of f063295 (the
-grid of top_ir_2, delays on early port register leaves, slew repeaters and
-the ECO's full detailed route). Its enable tree is still that of f063295.
+72a8e8a, with `signoff run --release` beside it at both levels. Rows marked
+slice_route_12 come from the slice built on commit 9db9f23 with the route,
+ECO and time_in changes of commit fd8a19d, signed off by `make
+slice-signoff`; the trim stage of that commit has not been signed off yet.
+Rows marked top_route_12 come from a top build in a scratch checkout of
+commit 9db9f23 with the grid of commit 814d825, on release_1's slice views.
 
-- slice (release_1): SIGNOFF OPEN on time_in hold alone, once a stale
-  pending row is removed. The slice build of run slice_route_11 (time_in
-  registers on leaves of their own) had not finished its detailed route
-  when these figures were written, and has no sign-off.
-- top (top_route_11): SIGNOFF FAIL on two stale pending rows (slew and port
-  skew now pass). With the rows removed the top stands at SIGNOFF OPEN on
-  the drop, hold at FF (-5.4 ps on 7 endpoints), the wells tool row and the
-  slice's level.
+- slice (slice_route_12): SIGNOFF FAIL on port skew (41.9 ps against 41.65
+  ps on two registers) and OPEN on one setup path (-16.8 ps on
+  time_now[37]). Hold passes, time_in included, for the first time.
+- top (top_route_12): SIGNOFF FAIL on two stale pending rows (hold and the
+  drop now pass), on one slew pin (331.7 ps) and on port skew (46.7 ps),
+  with the wells tool row and the slice's level open.
 - `signoff run --release`, which allows nothing open, failed at both levels
   in release_1.
 - the project's own checks ran at the end of release_1; flat timing, clock
-  levels and the drop sum ran again on top_route_11.
+  levels and the drop sum ran again on top_route_12, and the SLVT share on
+  slice_route_12.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,29 +44,30 @@ the ECO's full detailed route). Its enable tree is still that of f063295.
 | marked burst latency | reported only | 14 cycles | bench `latency`, release_1 |
 | mutants killed | sign-off limit | slice 93.3% (control 80%), top 96.7% (control 90%) | release_1 |
 | line and branch coverage | 90% | slice 100% lines, 98.6% branches; top 99.4%, 98.4% | release_1 |
-| slice cells | about 25,000 | 37,562 synthesized (6 watch entries), 46,344 placed | release_1 |
-| slice utilization | 53% | 52.0% placed (the placement stage is unchanged since slice_eco_3), 61.6% routed (8,336 um2 of cells) | release_1 |
+| slice cells | about 25,000 | 37,562 synthesized (6 watch entries), 46,528 placed | slice_route_12 |
+| slice utilization | 53% | 52.0% placed (the placement stage is unchanged since slice_eco_3), 61.7% routed (8,353 um2 of cells) | slice_route_12 |
 | slice die area | at most 21,000 um2 | 20,944 um2 | release_1 |
-| slice setup, SS | met | +10.5 ps | release_1 |
-| slice hold, FF | met | -19.9 ps on 44 time_in endpoints; shift +0.8 ps | release_1 |
-| slice slew and clock pin slew | Liberty, 60 ps on clocks | pass (13 pins over in slice_eco_3); clock pin slew 54.3 ps | release_1 |
-| slice routing, DRC, LVS, structure, port skew | clean | pass (port skew 30.1 ps) | release_1 |
-| slice power | estimate | 32.0 mW | release_1 |
-| slice static IR drop | 0.5% | 0.33% VDD, 0.29% VSS | release_1 |
-| top setup, SS | met | +7.1 ps (-3.6 ps in release_1) | top_route_11 |
-| top hold, func and shift | met | -5.4 ps at FF on 7 endpoints in both modes (tap_valid[1] into the band); +7.2 and +3.0 ps in release_1 | top_route_11 |
-| top slew | Liberty | pass, 0 pins over at SS, worst 315.1 ps (16 pins in release_1) | top_route_11 |
-| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_11 |
-| top DRC | clean | pass | top_route_11 |
-| top LVS | clean | no short; the well item is a tool fault (1,040 again with signoff 1.6d), `make check-wells` passes (13,584 taps in release_1) | top_route_11 |
-| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 36.4 ps at SS against 41.65 ps (49.6 ps in release_1); clock pin slew 50.6 ps | top_route_11 |
-| top static IR drop | 2% | 2.14% VDD, 2.26% VSS, at the spine's east edge (3.56% and 3.31% in release_1) | top_route_11 |
-| top power | estimate | 181.6 mW with the four slices | top_route_11 |
-| static IR drop, sum of levels | 2.5% per rail | 2.47% VDD (pass), 2.55% VSS | `make check-ir-sum`, top_route_11 with release_1's slice |
-| flat timing, both levels and modes | met | func setup -0.9 ps at slow (u_slice1 credit into the band); hold -5.4 ps at fast in both modes (the top's tap_valid[1] path), -3.7 ps inside u_slice3; shift meets at slow | `make flat-timing`, top_route_11 with release_1's slice |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +14.6, +20.5, +18.5, +12.9 ps at slow, +9.7, +3.6, +3.2, +13.2 ps at fast | `make check-clock-levels`, top_route_11 |
+| slice setup, SS | met | -16.8 ps on time_now[37] alone (+10.5 ps in release_1) | slice_route_12 |
+| slice hold, FF | met | +1.0 ps, time_in included, and shift met (-19.9 ps on 44 time_in endpoints in release_1) | slice_route_12 |
+| slice slew and clock pin slew | Liberty, 60 ps on clocks | pass | slice_route_12 |
+| slice routing, DRC, LVS, structure | clean | pass | slice_route_12 |
+| slice port skew | 41.65 ps | 41.9 ps on time_now[9] and one more register (30.1 ps in release_1) | slice_route_12 |
+| slice power | estimate | 32.2 mW | slice_route_12 |
+| slice static IR drop | 0.5% | 0.46% (0.33% VDD, 0.29% VSS in release_1) | slice_route_12 |
+| top setup, SS | met | +3.8 ps | top_route_12 |
+| top hold, func and shift | met | +7.5 ps at FF (-5.4 ps in top_route_11) | top_route_12 |
+| top slew | Liberty | 1 pin over, 331.7 ps against 320 ps (0 in top_route_11) | top_route_12 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_12 |
+| top DRC | clean | pass | top_route_12 |
+| top LVS | clean | no short; the well item is a tool fault (1,040 again with signoff 1.6d), `make check-wells` passes (13,584 taps in release_1) | top_route_12 |
+| top clocks | sign-off window, 60 ps clock pin slew | port skew 46.7 ps at SS against 41.65 ps on the band's west leaves (36.4 ps in top_route_11) | top_route_12 |
+| top static IR drop | 2% | 1.94% VDD, 1.91% VSS (2.14% and 2.26% in top_route_11) | top_route_12 |
+| top power | estimate | 181.7 mW with the four slices | top_route_12 |
+| static IR drop, sum of levels | 2.5% per rail | 2.27% VDD, 2.20% VSS, pass | `make check-ir-sum`, top_route_12 with release_1's slice |
+| flat timing, both levels and modes | met | func setup -2.3 ps at slow on the register port's command clock gate enable; hold -2.8 ps at fast in both modes inside u_slice0; shift meets at slow | `make flat-timing`, top_route_12 with release_1's slice |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +13.8, +22.0, +20.3, +13.0 ps at slow, +7.5, +3.3, +3.0, +4.9 ps at fast | `make check-clock-levels`, top_route_12 |
 | channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, release_1 |
-| SLVT share | at most 32% of cells | 6.64% chip, 5.30% top, 6.86% slice | `make check-slvt`, release_1 |
+| SLVT share | at most 32% of cells | 7.06% chip, 5.30% top, 7.36% slice | `make check-slvt`, slice_route_12 with release_1's top |
 | south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, release_1 |
 | scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, release_1 |
 | scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, release_1 |
@@ -97,13 +98,18 @@ Closed:
   (clean_1, and release_1 for release 1.0), the top with the routed slice
   GDS in its four places, and scripted ECO stages on the routed slice and
   the routed top
-- at the slice: setup, shift hold, slew and capacitance, DRC, LVS, routing,
-  equivalence, crossings, port skew, clock pin slew, the gate-level bench,
-  IR drop and the die-area goal pass (release_1)
-- at the top: hold in both modes, routing, DRC, the gate-level bench,
-  equivalence, structure, the RTL comparison, crossings, power, macros,
-  grid and clock pin slew pass (release_1); setup, slew and port skew pass
-  in top_route_11, which misses hold instead
+- at the slice: hold in both modes with time_in included, shift hold,
+  slew and capacitance, DRC, LVS, routing, equivalence, crossings, clock pin
+  slew, the gate-level bench, IR drop and the die-area goal pass
+  (slice_route_12); setup and port skew passed in release_1. The time_in
+  hold misses of every earlier build (-19.9 ps in release_1) came from the
+  derates on two clock paths that share only the clock port, and from RVT
+  hold buffers, which cost 1.8 times their hold in setup; slice_route_12
+  puts every time_in path in SLVT with SLVT hold buffers
+- at the top: setup and hold in both modes, the static drop, routing, DRC,
+  the gate-level bench, equivalence, structure, the RTL comparison,
+  crossings, power, macros, grid and clock pin slew pass (top_route_12, on
+  release_1's slice views)
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
   pin order, the scan-port proof, the four-state check and the top's
@@ -113,49 +119,28 @@ Closed:
   handoff`) and the release notes
 
 Open (each stands in `signoff/pending` with its figure and cause). Release
-1.0 carries every one of them, with its own figures, and also the top's
-setup (-3.6 ps), slew (16 pins) and port skew (49.6 ps), which pass in
-top_route_11:
+1.0 carries its own figures for each (runs/release_1.rst).
 
-- slice hold at time_in, -19.9 ps at FF on 44 endpoints (setup met). The
-  time_now registers hang on the free registers' branch, which shares only
-  the clock port with the port reference, and every global route moves
-  their clock wires. Attempts: the port reference taken from the routed
-  clock and the port registers hung again (slice_route_3), the time_now
-  registers clocked early (slice_route_7), a leaf load limit
-  (slice_route_8), leaf buffers of their own one level up the tree
-  (slice_route_10), and a routed hold repair in the ECO stage (slice_eco_3
-  and release_1: the route ends with 185 to 230 violations, so the repair
-  is not kept). In slice_route_11 each group of time_in registers got a
-  leaf buffer of its own aimed 20 ps before the mean, and the stage
-  sessions count the time_in budget by corner as sign-off does: hold at
-  global route went from -24.3 to -8.3 ps, but each path's setup at slow and
-  hold at fast add up to only 10 to 25 ps, and no hold buffer fits
-  (RSZ-0064). That build has not reached its ECO yet.
-- top hold -5.4 ps at FF on 7 endpoints in both modes, the worst tap_valid[1]
-  into u_band0/event_valid[1] on a late leaf at the band's west end
-  (top_route_11; setup, which missed by 3.6 ps in release_1, is met at
-  +7.1 ps). The ECO stage read +8.1 ps or better after its repair, because
-  with both corners loaded the SDC counts the port budgets from a
-  two-corner compromise register, not from the one nearest each corner's
-  mean as sign-off does. The slice's stage sessions set their time_in
-  budget by corner since slice_route_11, and the top's ECO stage now sets
-  its core port budgets so too (in scratch on top_route_11's database the
-  session then read sign-off's -5.4 ps); no top build has run with it yet.
-- static IR drop at the top, 2.14% VDD and 2.26% VSS against 2%
-  (top_route_11, at the spine's east edge), and so the sum of the levels on
-  VSS (2.55% against 2.5%; VDD passes at 2.47%). Attempts: band straps up to
-  the spine (top_route_8 to top_route_10, 3.84% at best), the release_1
-  grid (3.56%), and straps along the spine's edges, under the south slices
-  and over the band (top_ir_2, top_route_11). The new straps took global
-  route overflow from 17 to 66 and made the ECO's route of its changed nets
-  stall at 5,490 violations, so the ECO now routes the whole top again on
-  its guides.
-- flat timing (top_route_11 with release_1's slice): func setup -0.9 ps at
-  slow on the credit output of u_slice1 into the band, and hold -5.4 ps at
-  fast in both modes on the top's own tap_valid[1] path, then -3.7 ps on
-  port queue entry registers inside u_slice3, which the slice alone holds.
-  The check now lists its worst endpoints.
+- slice setup, -16.8 ps at SS on time_in[37] into time_now[37] alone
+  (slice_route_12). The ECO sizes each time_in path on the route stage's
+  wires and then routes the whole slice again, which left this path with
+  40.7 ps of hold. The trim stage (`make slice-trim`) takes two hold
+  buffers out of it and routes again; it has not been signed off.
+- slice port skew, 41.9 ps against 41.65 ps on two registers of the
+  earliest time_in leaf (slice_route_12); the trim stage moves that leaf to
+  a slower threshold flavour.
+- top slew, 1 pin at 331.7 ps (top_route_12): a 105 um tap net that the
+  ECO read within the limit before its full route. The ECO now buffers nets
+  within 30 ps of the limit; no build has run with it yet.
+- top port skew, 46.7 ps at SS on the 15 leaves at the band's west end,
+  behind one late branch of the register tree (top_route_12; 36.4 ps in
+  top_route_11). A stronger buffer on each late leaf made it worse in
+  scratch and is not kept; the branch above the leaves is next.
+- flat timing (top_route_12 with release_1's slice): func setup -2.3 ps at
+  slow on the enable of the register port's command clock gate, and hold
+  -2.8 ps at fast in both modes on port queue entry registers inside
+  u_slice0, which the slice alone holds.
+- no top has been built and signed off on the views of slice_route_12
 - the top's levels check waits for a slice that passes
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
   1,040 n-wells inside the slices as untapped); `make check-wells` stands
