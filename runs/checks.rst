@@ -123,6 +123,30 @@ ran again; the others were not run on that build:
        check now lists its five worst setup and hold endpoints and keeps
        the worst paths in ``build/checks/flat_timing/*_paths.rpt``
 
+On the top of top_route_12 (one more spine strap, budgets by corner, on
+release_1's slice views and slice sign-off), the same three checks ran,
+and on the slice of slice_route_12 the SLVT count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-ir-sum``
+     - pass, 2.27% on VDD and 2.20% on VSS (slice 0.33% and 0.29%, top
+       1.94% and 1.91%)
+   * - ``check-clock-levels``
+     - pass, the slices 13.8, 22.0, 20.3 and 13.0 ps after the top's mean
+       of 523.0 ps at slow, and 7.5, 3.3, 3.0 and 4.9 ps after 332.6 ps at
+       fast
+   * - ``flat-timing``
+     - fails, func setup -2.3 ps at slow on u_regport/u_command_gate/u_icg/ENA,
+       hold -2.8 ps at fast in func and shift on port queue entry registers
+       inside u_slice0; shift meets at slow
+   * - ``check-slvt``
+     - pass, 7.36% in slice_route_12's slice (6.86% in release_1), 5.30%
+       in release_1's top and 7.06% over the chip
+
 Seen to fail
 ------------
 
