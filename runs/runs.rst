@@ -411,10 +411,10 @@ Runs
      - top cells and slices as in top_route_11 (65% placed)
    * - slice_route_12
      - wpf_slice
-     - detailed route from slice_route_11's global route (stops at 40 iterations), ECO with the time_in paths in SLVT and a full route of every signal wire, GDS, views and sign-off; a third ECO attempt after two that were stopped or not kept
-     - -16.8 (sign-off, time_now[37] alone)
-     - -16.8
-     - +1.0 (sign-off, FF)
+     - detailed route from slice_route_11's global route (stops at 40 iterations), ECO with the time_in paths in SLVT and a full route of every signal wire (the third ECO attempt), then the trim stage with its own full route, GDS, views and sign-off after each
+     - -0.6 after the trim (time_now[43] alone); -16.8 after the ECO
+     - -0.6
+     - +1.3 after the trim; +1.0 after the ECO (sign-off, FF)
      - 0 (ECO's global route of its changed nets)
-     - 2 after the route stage, 0 after the ECO; sign-off DRC pass
+     - 2 after the route stage, 0 after the ECO and after the trim; sign-off DRC pass
      - 8,353 um2 cells, 61.7% routed

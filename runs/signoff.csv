@@ -2,18 +2,18 @@ name,figure,value
 wpf_slice,bench_lane_burst_latency_cycles,14
 wpf_slice,bench_slice_events_per_cycle,3.258
 wpf_slice,bench_trigger_latency_cycles,10
-wpf_slice,cell_area_um2,8353.28
+wpf_slice,cell_area_um2,8353.13
 wpf_slice,core_area_um2,19712.2
 wpf_slice,die_area_um2,20943.9
 wpf_slice,excepted_endpoints,0
 wpf_slice,exceptions,4
-wpf_slice,hold_slack_ns,0.000985
+wpf_slice,hold_slack_ns,0.001337
 wpf_slice,period_ns,0.833
-wpf_slice,power_mw,32.219
-wpf_slice,setup_slack_ns,-0.016796
+wpf_slice,power_mw,32.2188
+wpf_slice,setup_slack_ns,-0.000583
 wpf_slice,synth_cells,37562
 wpf_slice,timed_endpoints,51272
-wpf_slice,wire_length_um,585346
+wpf_slice,wire_length_um,585240
 wpf_top,bench_lane_burst_latency_cycles,14
 wpf_top,bench_slice_events_per_cycle,3.258
 wpf_top,bench_trigger_latency_cycles,10

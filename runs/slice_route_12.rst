@@ -6,7 +6,8 @@ time_in leaves and the time_in budget by corner), then taken through the
 ECO, GDS, views and ``make slice-signoff`` at 8 threads. Hold passes at
 sign-off for the first time, time_in included. Two small misses are left,
 one setup path and the port window of two registers, and a trim stage for
-them was written after this sign-off (below).
+them was written after this sign-off and then signed off (below): it
+leaves one setup path at -0.6 ps.
 
 .. image:: slice_route_12.png
 
@@ -157,13 +158,49 @@ Its first run routed the joined net alone around all other wires. That
 route stopped four times on the SE pins of scan registers that the trim
 had not touched (DRT-1231), and after their nets were taken up it stayed
 at 214 violations. The stage now routes the whole slice again on its
-guides, as the ECO does. Note that its log line for the slowed leaf gives
-the arrival from before the swap as the new one too.
+guides, as the ECO does. That run ended with 0 violations, and sign-off
+(``make slice-signoff``, 13 minutes) then read::
+
+    OPEN  slack        35 of 36 items passed, 134 s
+        fail setup/func/SS: -0.000583 ns (at least 0), time_in[43] to time_now[43]$_DFF_P_/D; 1 of 25340 endpoints miss, by 0.000583 ns in all [open: ...]
+    FAIL  clocks       10 of 11 items passed, 740 s
+        fail pending/*: nothing fails under the pending row wpf_slice:clocks: remove the row
+    SIGNOFF FAIL wpf_slice (not signed off): 26 passed; failed: clocks; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - after the ECO
+     - after the trim stage
+   * - setup at SS (sign-off)
+     - -16.8 ps, time_now[37]
+     - -0.6 ps, time_now[43] alone
+   * - hold at FF, func / shift (sign-off)
+     - +1.0 ps / met
+     - +1.3 ps / +2.2 ps
+   * - port skew at SS
+     - 41.9 ps
+     - 37.3 ps (pass)
+   * - time_now[43] setup / hold in the stage
+     - +12.0 / +19.5 ps
+     - -0.6 / +20.2 ps
+
+Port skew now passes, so the clocks row is stale and is removed. The
+trim's full route moved the other time_in paths as the ECO's did:
+time_now[43] lost 12.6 ps of setup with no change to its cells. Each full
+route of the slice moves every time_in path by several ps, so a path that
+the ECO sizes to 3 ps of margin on one side can come out of the next route
+on the wrong side. Note that the stage's log line for the slowed leaf
+gives the arrival from before the swap as the new one too.
 
 What failed or went unchecked
 -----------------------------
 
-- No sign-off exists yet of the trimmed slice.
+- The time_in paths are sized for 3 ps of hold and then routed again in
+  full, which moves them by several ps; the next step is to size them for
+  the middle of their window (10 to 40 ps wide after the ECO), or to make a
+  route of the changed nets alone work.
 - One clock buffer of the tree stage, time_in_leaf_1, drives nothing: the
   port register step of the global route stage moved its registers to
   other leaves and left it in place.
