@@ -418,3 +418,12 @@ Runs
      - 0 (ECO's global route of its changed nets)
      - 2 after the route stage, 0 after the ECO and after the trim; sign-off DRC pass
      - 8,353 um2 cells, 61.7% routed
+   * - slice_route_12 (swap stage)
+     - wpf_slice
+     - threshold swaps of three time_in capture registers to SLVT on the trimmed route, no routing; GDS, views and sign-off: SIGNOFF PASS
+     - +1.7
+     - 0
+     - +1.3 (sign-off, FF); shift +2.2
+     - 0 (no route)
+     - wires as after the trim; sign-off DRC pass
+     - 8,353 um2 cells, 61.7% routed

@@ -9,8 +9,8 @@ wpf_slice,excepted_endpoints,0
 wpf_slice,exceptions,4
 wpf_slice,hold_slack_ns,0.001337
 wpf_slice,period_ns,0.833
-wpf_slice,power_mw,32.2188
-wpf_slice,setup_slack_ns,-0.000583
+wpf_slice,power_mw,32.2197
+wpf_slice,setup_slack_ns,0.001695
 wpf_slice,synth_cells,37562
 wpf_slice,timed_endpoints,51272
 wpf_slice,wire_length_um,585240

@@ -194,16 +194,74 @@ the ECO sizes to 3 ps of margin on one side can come out of the next route
 on the wrong side. Note that the stage's log line for the slowed leaf
 gives the arrival from before the swap as the new one too.
 
+Swap stage and sign-off PASS
+----------------------------
+
+A swap stage on the trimmed database (flow/slice/swap.tcl, ``make
+slice-swap``, swapped.odb) changes threshold flavours only. Every flavour
+of an ASAP7 cell has the same footprint and pin shapes, so no wire moves
+and the stage reads the parasitics that sign-off reads. The capture
+register of each time_in path with less than 3 ps of setup at slow moves to
+SLVT, which has a shorter setup time; a swap is undone where hold on any
+pin of the register (data, scan input, and the paths from its output)
+would fall below 8 ps, or below what it was, in the main or shift mode.
+In scratch first, with sign-off's Liberty and SS and FF parasitics of this
+run, time_now[43] went from -0.58 to +2.80 ps of setup, with its data
+hold at FF +22.2 ps and its output's hold to time_now[45]/SI +13.3 ps.
+The stage's report (reports/swap.rpt)::
+
+    time_now[1]  SDFHx1 L  -> SL setup 1.5 -> 1.7 hold func 19.4 -> 14.6 shift 19.4 -> 14.6 kept
+    time_now[23] SDFHx1 L  -> SL setup 0.3 -> 4.1 hold func 17.7 -> 13.1 shift 17.7 -> 13.1 kept
+    time_now[28] SDFHx2 R  -> SL setup 2.8 -> 8.0 hold func 10.4 -> -3.9 shift 10.4 -> -3.9 undone
+    time_now[43] SDFHx2 L  -> SL setup -0.6 -> 2.8 hold func 17.2 -> 13.3 shift 17.2 -> 13.3 kept
+
+Then final, GDS, extraction, views and ``make slice-signoff`` (signoff
+1.6d, -j 4, 20 minutes), with the slack pending row removed::
+
+    PASS  slack        36 of 36 items passed, 433 s
+    PASS  clocks       10 of 10 items passed, 869 s
+    PASS  ir           2 of 2 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 1201 s
+    PASS  mutants      2 of 2 items passed, 1394 s
+    SIGNOFF PASS wpf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (sign-off)
+     - after the trim stage
+     - after the swap stage
+   * - setup at SS
+     - -0.6 ps, time_now[43]
+     - +1.7 ps, time_now[1]
+   * - hold at FF, func / shift
+     - +1.3 / +2.2 ps
+     - +1.3 ps (time_now[34]) / +2.2 ps
+   * - port skew at SS / TT / FF
+     - 37.3 ps / - / -
+     - 37.3 / 27.2 / 20.9 ps (limit 41.65)
+   * - IR drop VDD / VSS
+     - 0.46%
+     - 0.439% / 0.458%
+   * - power (TT, workload)
+     - 32.2 mW
+     - 32.2 mW (macros 19.1 mW)
+   * - cell area
+     - 8,353 um2
+     - 8,353.1 um2
+
 What failed or went unchecked
 -----------------------------
 
 - The time_in paths are sized for 3 ps of hold and then routed again in
-  full, which moves them by several ps; the next step is to size them for
-  the middle of their window (10 to 40 ps wide after the ECO), or to make a
-  route of the changed nets alone work.
+  full, which moves them by several ps. The swap stage closed the last
+  setup path without a route, but the margins are thin: setup +1.7 ps at
+  SS and hold +1.3 ps at FF, both on time_in paths. Sizing them for the
+  middle of their window (10 to 40 ps wide after the ECO), or making a
+  route of the changed nets alone work, is still open.
 - One clock buffer of the tree stage, time_in_leaf_1, drives nothing: the
   port register step of the global route stage moved its registers to
   other leaves and left it in place.
-- The top has not been built on these views. A top build on them
-  (top_route_13) reached its ECO and was stopped, since the trim changes
-  the views again.
+- A top build on the views after the trim stage (top_route_13) reached its
+  ECO and was stopped, since the trim changed the views again. The top on
+  the views after the swap stage is run top_route_14.

@@ -46,6 +46,7 @@ SLICE_GROUTE_STAMP := $(call slice_stamp,groute,flow/slice/groute.tcl flow/slice
 SLICE_ROUTE_STAMP := $(call slice_stamp,route,flow/slice/route.tcl $(SLICE_CORNERS))
 SLICE_ECO_STAMP := $(call slice_stamp,eco,flow/slice/eco.tcl flow/slice/budget.tcl flow/slice/time_in.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
 SLICE_TRIM_STAMP := $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS))
+SLICE_SWAP_STAMP := $(call slice_stamp,swap,flow/slice/swap.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
 SLICE_FINAL_STAMP := $(call slice_stamp,final,flow/slice/final.tcl flow/common/open.tcl)
 SLICE_GDS_STAMP := $(call slice_stamp,gds,$(KLAYOUT_TEMPLATE) $(SLICE_STREAM_SCRIPT),$(SLICE_GDS_FILES) $(SLICE_LEFS))
 SLICE_EXTRACT_STAMP := $(call slice_stamp,extract,flow/slice/extract.tcl flow/common/open.tcl)
@@ -133,7 +134,11 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb $(SLICE_ECO_STAMP)
 $(SLICE_BUILD)/trimmed.odb: $(SLICE_BUILD)/eco.odb $(SLICE_TRIM_STAMP)
 	$(call slice_stage,trim)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/trimmed.odb $(SLICE_FINAL_STAMP)
+# Threshold swaps on the trimmed route, which keep every wire.
+$(SLICE_BUILD)/swapped.odb: $(SLICE_BUILD)/trimmed.odb $(SLICE_SWAP_STAMP)
+	$(call slice_stage,swap)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/swapped.odb $(SLICE_FINAL_STAMP)
 	$(call slice_stage,final)
 
 # The .lyt names its LEFs relative to the DEF's folder. Streamed with paths
@@ -178,13 +183,14 @@ build/signoff/wpf_slice/report.json: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/syn
 	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
 
-.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-trim slice-final slice-views slice-signoff
+.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-trim slice-swap slice-final slice-views slice-signoff
 slice-scan: $(SLICE_BUILD)/scan.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-groute: $(SLICE_BUILD)/groute.odb
 slice-route: $(SLICE_BUILD)/route.odb
 slice-eco: $(SLICE_BUILD)/eco.odb
 slice-trim: $(SLICE_BUILD)/trimmed.odb
+slice-swap: $(SLICE_BUILD)/swapped.odb
 slice-final: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/route.png
 slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/wpf_slice_$(corner).lib) \
   $(SLICE_BUILD)/reports/macro_clocks.rpt
