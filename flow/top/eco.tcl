@@ -406,6 +406,29 @@ proc leaf_offsets {leaves} {
 }
 
 read_routed $route_spef
+
+# CLOCK GATE ENABLES
+# The top's clock gates are ICGx1 of regular threshold, as the RTL gives
+# them, and their enable setup at slow is 75 ps. In run top_route_12 the
+# top alone read +28.5 ps of setup on the register port's command gate,
+# whose enable comes from u_slice3's clear engine, and flat timing read
+# -2.3 ps on the same path. A top clock gate whose enable keeps less than
+# 60 ps of setup moves to super-low threshold, which keeps its footprint:
+# in scratch on that route it took the command gate to +63.3 ps and the
+# read data gate from +37.7 to +65.2 ps, with enable hold above 150 ps.
+set gate_swaps 0
+foreach cell [get_cells -hierarchical *] {
+  if {![regexp {^(ICG.*_ASAP7_75t)_(L|R)$} [get_property $cell ref_name] -> base]} continue
+  set enable [get_pins [get_full_name $cell]/ENA]
+  set before [get_property $enable slack_max]
+  if {$before >= 60.0} continue
+  [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster ${base}_SL]
+  incr gate_swaps
+  puts [format "clock gate %s: enable setup %.1f -> %.1f ps as %s" [get_full_name $cell] $before \
+    [get_property $enable slack_max] ${base}_SL]
+}
+puts "clock gates to super-low threshold: $gate_swaps"
+
 set port_leaves [dict create]
 foreach cell $port_registers {
   set pin [get_pins -quiet $cell/CLK]
@@ -416,6 +439,43 @@ foreach cell $port_registers {
   dict lappend port_leaves [$driver getName] [get_full_name $pin]
 }
 set routed_offsets [leaf_offsets $port_leaves]
+
+# LATE PORT LEAVES
+# In run top_route_12 sign-off's port skew failed at 46.7 ps after the mean
+# at slow, on 229 registers of the 15 leaves at the band's west end. All of
+# them hang from one branch buffer (clkbuf_5_2_0_clk_regs) whose net runs
+# 60 um along the band to 17 leaf buffers, and the leaves' registers saw the
+# clock 75 to 82 ps after that buffer's output. A stronger buffer on each
+# late leaf loaded that net more and was expected 68.9 ps late; feeding the
+# late leaves from one level higher (release_1) was expected 40.6 ps late,
+# against 36.3 without. A late leaf and the buffer that drives it move to
+# super-low threshold instead, which keeps their footprint, pins and input
+# load. In scratch on the routed top of run top_route_12, on sign-off's
+# parasitics, that moved the latest port register from 46.7 to 31.7 ps after
+# the mean at slow (41.0 to 35.2 ps at fast), with the earliest at -25.0 ps.
+set late_cells [dict create]
+dict for {name offsets} $routed_offsets {
+  if {[dict get $offsets slow] <= 30.0} continue
+  set leaf [$block findInst $name]
+  dict set late_cells $name $leaf
+  set parent [driver_of [[$leaf findITerm A] getNet]]
+  if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+    dict set late_cells [$parent getName] $parent
+  }
+}
+set late_swaps 0
+dict for {name inst} $late_cells {
+  if {[regexp {^(.*_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+    incr late_swaps
+  }
+}
+set late_before [tcl::mathfunc::max {*}[lmap {name offsets} $routed_offsets {dict get $offsets slow}]]
+set routed_offsets [leaf_offsets $port_leaves]
+set late_after [tcl::mathfunc::max {*}[lmap {name offsets} $routed_offsets {dict get $offsets slow}]]
+puts [format "late port leaves: %d buffers to super-low threshold, latest leaf %.1f -> %.1f ps after the mean at slow" \
+  $late_swaps $late_before $late_after]
+
 set early_leaves {}
 set late_leaves 0
 dict for {name offsets} $routed_offsets {
@@ -604,9 +664,16 @@ puts "repairs done: [elapsed]"
 
 # LEGALIZATION
 # Only new and resized cells move: every other placed cell is locked around
-# the detailed placement.
+# the detailed placement. A cell that changed only its threshold flavour
+# keeps its footprint and pin shapes, so it neither moves nor has its nets
+# routed again.
+proc flavour_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set new_cells 0
 set resized_cells 0
+set flavour_swaps 0
 set locked {}
 set edited [dict create]
 foreach inst [$block getInsts] {
@@ -614,16 +681,21 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters $name]} {
     incr new_cells
     dict set edited $name 1
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]
+      && [flavour_base [dict get $masters $name]] ne [flavour_base [[$inst getMaster] getName]]} {
     incr resized_cells
     dict set edited $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } else {
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr flavour_swaps
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 set removed_cells [expr {[dict size $masters] + $new_cells - [llength [$block getInsts]]}]
-puts "cells: $new_cells new, $resized_cells resized, $removed_cells removed"
+puts "cells: $new_cells new, $resized_cells resized, $flavour_swaps swapped in flavour only, $removed_cells removed"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -352,6 +352,38 @@ repair_design -max_wire_length 130
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 
+# REPAIR CELLS ON THE SLICES
+# repair_design cuts a long wire where its length falls, and a cut over a
+# slice leaves the buffer far inside the slice's outline. The detailed
+# placer searches 27 um around a cell, so in the first top on the views of
+# slice_route_12 after its swap stage it found no site for one such buffer
+# (wire17107) and stopped (DPL-0036). A cell whose centre lies on a slice
+# or its halo is moved to the nearest point just outside it first.
+set moved_off 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [inst_centre $inst] x y
+  foreach box $keep_out {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$left - 1.0}] $y] [list [expr {$right + 1.0}] $y] \
+      [list $x [expr {$bottom - 1.0}]] [list $x [expr {$top + 1.0}]]]
+    set best [lindex [lsort -real -index 0 [lmap move $moves {
+      list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+    }]] 0]
+    set box_now [$inst getBBox]
+    set half_w [expr {([$box_now xMax] - [$box_now xMin]) / 2}]
+    set half_h [expr {([$box_now yMax] - [$box_now yMin]) / 2}]
+    $inst setLocation [expr {[ord::microns_to_dbu [lindex $best 1]] - $half_w}] \
+      [expr {[ord::microns_to_dbu [lindex $best 2]] - $half_h}]
+    puts [format "%s (%s) at (%.1f, %.1f) on a slice: moved %.1f um to (%.1f, %.1f)" [$inst getName] \
+      [[$inst getMaster] getName] $x $y [lindex $best 0] [lindex $best 1] [lindex $best 2]]
+    incr moved_off
+    break
+  }
+}
+puts "cells moved off the slices before legalization: $moved_off"
+
 # LEGALIZATION
 foreach name [array names fence_prefixes] {
   join_fence $name
