@@ -16,18 +16,20 @@ under them with the tap pins along the south edge.
 
 ## Targets and results
 
-Nothing is signed off. Release 1.0 (tag `v1.0`) comes from run release_1:
+The slice is signed off: `make slice-signoff` gives SIGNOFF PASS for
+`wpf_slice` in run slice_route_12 after its swap stage (commit 63a45db).
+The top is not signed off. Release 1.0 (tag `v1.0`) comes from run release_1:
 `make signoff` from an empty build folder on a clean checkout of commit
 72a8e8a, with `signoff run --release` beside it at both levels. Rows marked
 slice_route_12 come from the slice built on commit 9db9f23 with the route,
-ECO, time_in and trim stages of commit fd8a19d, signed off by `make
-slice-signoff` after the trim stage.
+ECO, time_in and trim stages of commit fd8a19d and the swap stage of
+commit 63a45db, signed off by `make slice-signoff` after the swap stage.
 Rows marked top_route_12 come from a top build in a scratch checkout of
 commit 9db9f23 with the grid of commit 814d825, on release_1's slice views.
 
-- slice (slice_route_12): SIGNOFF OPEN on one setup path alone (-0.6 ps on
-  time_now[43]), once its stale clocks row is removed. Hold passes, time_in
-  included, for the first time, and so does port skew.
+- slice (slice_route_12 after its swap stage): SIGNOFF PASS, 28 items
+  passed. Setup +1.7 ps at SS and hold +1.3 ps at FF, both on time_in
+  paths, are thin margins.
 - top (top_route_12): SIGNOFF FAIL on two stale pending rows (hold and the
   drop now pass), on one slew pin (331.7 ps) and on port skew (46.7 ps),
   with the wells tool row and the slice's level open.
@@ -47,13 +49,13 @@ commit 9db9f23 with the grid of commit 814d825, on release_1's slice views.
 | slice cells | about 25,000 | 37,562 synthesized (6 watch entries), 46,528 placed | slice_route_12 |
 | slice utilization | 53% | 52.0% placed (the placement stage is unchanged since slice_eco_3), 61.7% routed (8,353 um2 of cells) | slice_route_12 |
 | slice die area | at most 21,000 um2 | 20,944 um2 | release_1 |
-| slice setup, SS | met | -0.6 ps on time_now[43] alone (-16.8 ps before the trim stage, +10.5 ps in release_1) | slice_route_12 |
+| slice setup, SS | met | +1.7 ps (-0.6 ps before the swap stage, -16.8 ps before the trim stage, +10.5 ps in release_1) | slice_route_12 |
 | slice hold, FF | met | +1.3 ps, time_in included; shift +2.2 ps (-19.9 ps on 44 time_in endpoints in release_1) | slice_route_12 |
 | slice slew and clock pin slew | Liberty, 60 ps on clocks | pass | slice_route_12 |
 | slice routing, DRC, LVS, structure | clean | pass | slice_route_12 |
 | slice port skew | 41.65 ps | 37.3 ps (41.9 ps before the trim stage) | slice_route_12 |
 | slice power | estimate | 32.2 mW | slice_route_12 |
-| slice static IR drop | 0.5% | 0.46% (0.33% VDD, 0.29% VSS in release_1) | slice_route_12 |
+| slice static IR drop | 0.5% | 0.439% VDD, 0.458% VSS (0.33% and 0.29% in release_1) | slice_route_12 |
 | top setup, SS | met | +3.8 ps | top_route_12 |
 | top hold, func and shift | met | +7.5 ps at FF (-5.4 ps in top_route_11) | top_route_12 |
 | top slew | Liberty | 1 pin over, 331.7 ps against 320 ps (0 in top_route_11) | top_route_12 |
@@ -106,6 +108,9 @@ Closed:
   derates on two clock paths that share only the clock port, and from RVT
   hold buffers, which cost 1.8 times their hold in setup; slice_route_12
   puts every time_in path in SLVT with SLVT hold buffers
+- the slice signs off: SIGNOFF PASS (slice_route_12 after its swap stage,
+  which moved three time_in capture registers to SLVT on the routed
+  database without a route, taking setup from -0.6 to +1.7 ps)
 - at the top: setup and hold in both modes, the static drop, routing, DRC,
   the gate-level bench, equivalence, structure, the RTL comparison,
   crossings, power, macros, grid and clock pin slew pass (top_route_12, on
@@ -121,13 +126,6 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause). Release
 1.0 carries its own figures for each (runs/release_1.rst).
 
-- slice setup, -0.6 ps at SS on time_in[43] into time_now[43] alone
-  (slice_route_12 after its trim stage). The ECO sizes each time_in path
-  for 3 ps of hold and then routes the whole slice again, and every full
-  route moves these paths by several ps: the ECO's left time_now[37] at
-  -16.8 ps, the trim stage took two hold buffers out of it, and its own
-  full route then took time_now[43] from +12.0 to -0.6 ps. Sizing the
-  paths for the middle of their window is next.
 - top slew, 1 pin at 331.7 ps (top_route_12): a 105 um tap net that the
   ECO read within the limit before its full route. The ECO now buffers nets
   within 30 ps of the limit; no build has run with it yet.
