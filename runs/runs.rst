@@ -427,3 +427,22 @@ Runs
      - 0 (no route)
      - wires as after the trim; sign-off DRC pass
      - 8,353 um2 cells, 61.7% routed
+   * - top_route_14
+     - wpf_top
+     - floorplan to sign-off on the views of slice_route_12 after its swap stage (flow of 66482de): repair cells moved off the slices before legalization; late port leaves and two clock gates to SLVT in the ECO
+     - +4.9
+     - 0
+     - +2.4 (shift, FF); +6.7 func
+     - 10
+     - 0 router violations after the route and after the ECO; sign-off DRC pass
+     - 4,958.5 um2 of top cells (sign-off), 88,906 um2 with the slices, 66% of the core
+   * - top_route_15
+     - wpf_top
+     - ECO of commit dae5862 on top_route_14's route (scratch copy): a BUFx12 at each slice clock pin and 18 ps more hold margin into the slices; not signed off, not kept
+     - -14.9 (ECO, slow)
+     - -36.8
+     - +8.2 (ECO, fast); flat at fast +2.2
+     - 10 (same route)
+     - 0 router violations after the ECO
+     - as top_route_14 with 29 more cells
+

@@ -243,49 +243,6 @@ foreach slice $slices {
   puts "$slice/clk is fed by [$feed getName] ([[$feed getMaster] getName])"
 }
 
-# SLICE CLOCK PIN BUFFERS
-# Each feed buffer stands beside its tap and drives a long wire to the
-# slice pin, and inside the slice the pin's net reaches the first buffer of
-# each of its trees. Timing tells clock paths apart from the last common
-# pin, which was then the feed buffer's output, so the derates counted in
-# full on the wire beyond it, in the two directions, for paths inside the
-# slice. Flat at fast in run top_route_14, u_slice3's port queue register
-# g_prior[4].q[35] missed hold by 1.0 ps, with 91.0 ps (early) and 112.0 ps
-# (late) from the feed buffer to the first buffers of the two branches,
-# where the slice alone, from its pin, read +4.8 ps; flat setup at slow was
-# +0.5 ps inside u_slice3. A BUFx12 right outside each slice at its clock
-# pin makes its output the last common pin, so that only the slice's own
-# wires from the pin stay uncommon, as in the slice's sign-off. The chains
-# below count the buffer's delay from placement estimates.
-set pin_start [feed_arrivals]
-foreach slice $slices {
-  set inst [$block findInst $slice]
-  set iterm [$inst findITerm clk]
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set box [$inst getBBox]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - 3000}]
-  } else {
-    set buffer_x [expr {[$box xMax] + 3000}]
-  }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [get_pins $slice/clk]] \
-    -load_pins [get_pins $slice/clk] \
-    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clkbuf_pin_$slice -net_name clkbuf_pin_${slice}_clk
-  set pin_net [[$inst findITerm clk] getNet]
-  $pin_net setSigType CLOCK
-  puts [format "%s/clk: pin buffer %s at (%.1f, %.1f) um on %s" $slice [[driver_of $pin_net] getName] \
-    [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y] [$pin_net getName]]
-}
-set pin_end [feed_arrivals]
-foreach slice $slices {
-  foreach corner {slow fast} {
-    set shift [expr {[dict get $pin_end $slice $corner] - [dict get $pin_start $slice $corner]}]
-    dict set before_levels $corner $slice [expr {[dict get $before_levels $corner $slice] + $shift}]
-    puts [format "%s: pin buffer moves its registers %+.1f ps at %s (placement estimates)" $slice $shift $corner]
-  }
-}
-
 # Delay of one buffer of each type ahead of each feed. The three threshold
 # flavours scale differently from slow to fast, which widens the choice.
 set delay_masters {}
@@ -698,17 +655,9 @@ report_figures setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Hold keeps 10 ps: this session, with both corners loaded, read +5.0 ps
 # at fast where sign-off read -0.4 ps on tap inputs (run top_route_10).
-# Paths into the slices keep 18 ps more. The slice views give each input a
-# hold time from the midway latency of the slice's tree, while flat timing
-# takes that tree at its late derate: in run top_route_14 sign-off read
-# +14.0 ps on u_slice1/cfg_wdata[21] and flat timing at fast -2.3 ps on the
-# register behind it. The extra margin is a clock uncertainty on the slice
-# clock pins for this repair alone; it is set back to the SDC's 8 ps after.
-set_clock_uncertainty -hold 26 [get_pins u_slice*/clk]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
-set_clock_uncertainty -hold 8 [get_pins u_slice*/clk]
 set_dont_use $dont_use_cells
 report_figures repaired
 puts "repairs done: [elapsed]"
