@@ -147,6 +147,41 @@ and on the slice of slice_route_12 the SLVT count:
      - pass, 7.36% in slice_route_12's slice (6.86% in release_1), 5.30%
        in release_1's top and 7.06% over the chip
 
+On top_route_14 (the top on the views of slice_route_12 after its swap
+stage, which signs off), every own check ran after the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-ir-sum``
+     - pass, 2.19% on VDD and 2.19% on VSS (slice 0.4389% and 0.4580%,
+       top 1.7550% and 1.7344%)
+   * - ``check-clock-levels``
+     - pass, the slices 14.6, 35.7, 33.7 and 14.5 ps after the top's mean
+       of 526.5 ps at slow (bound 41.7 ps)
+   * - ``flat-timing``
+     - fails at fast in both modes: hold -2.3 ps on u_slice1's cfg_wdata
+       registers and -1.0 ps inside u_slice3 (port queue g_prior[4]); both
+       modes meet at slow (setup +0.5 ps inside u_slice3)
+   * - ``check-slvt``
+     - pass, 7.06% over the chip, 5.29% in the top
+   * - ``check-channels``
+     - pass, both gaps 4.080 um
+   * - ``pin-order``
+     - pass, 2,977 pins in order
+   * - ``check-wells``
+     - pass, 13,584 taps, no n-well without one
+   * - ``check-scan-inputs``
+     - pass on the final netlists
+   * - ``scan-shift``
+     - pass: the slice's two chains, then every chain of the top with the
+       slice netlist in place, 256 bits each, no mismatch
+   * - ``xcheck``
+     - pass, no unknown on tap_ready, trace_valid, trig_out, reg_ack or
+       scan_out from reset to the end (RTL, run again this session)
+
 Seen to fail
 ------------
 
