@@ -143,6 +143,17 @@ Sign-off
 The slew, port skew and levels rows now pass, so their pending rows were
 stale and are removed. The worst slew pin sits 1 ps under its limit.
 
+With the rows removed, ``signoff run signoff/wpf_top.toml --record -j 8``
+on the same build (52 minutes) read::
+
+    OPEN  lvs          6 of 7 items passed
+        fail wells: 1040 n-wells reach no tap (fill every row): ... [open: tool: ...]
+    SIGNOFF OPEN wpf_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+The wells item is the only item left open at the top, and it is the
+tool's: ``make check-wells`` counts 13,584 taps and no untapped n-well in
+the same GDS.
+
 Own checks
 ----------
 
@@ -188,5 +199,4 @@ What failed or went unchecked
 - Flat timing at fast, above.
 - The wells item of LVS stays a tool row; ``make check-wells`` stands in.
 - The slices' clock levels are 21 ps apart at slow.
-- ``make scan-shift`` was started on this build; its result is in
-  runs/checks.rst if it ended.
+- ``make scan-shift`` passed on this build (runs/checks.rst).
