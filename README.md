@@ -8,9 +8,9 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top after detailed route and ECO (run top_route_12)](runs/top_route_12_small.png)
+![wpf_top after detailed route and ECO (run top_route_14)](runs/top_route_14_small.png)
 
-The picture shows `wpf_top` after its ECO stage in run top_route_12: the
+The picture shows `wpf_top` after its ECO stage in run top_route_14: the
 four slices in the arms, the spine between the pairs, and the south band
 under them with the tap pins along the south edge.
 
@@ -18,26 +18,31 @@ under them with the tap pins along the south edge.
 
 The slice is signed off: `make slice-signoff` gives SIGNOFF PASS for
 `wpf_slice` in run slice_route_12 after its swap stage (commit 63a45db).
-The top is not signed off. Release 1.0 (tag `v1.0`) comes from run release_1:
+The top is not signed off: on those views, run top_route_14 (flow of
+commit 66482de) gives SIGNOFF OPEN for `wpf_top`, with 28 items passed and
+only the wells item of LVS open, which is a fault of the tool (below).
+Flat timing, an own check, misses hold at fast by 2.3 ps.
+Release 1.0 (tag `v1.0`) comes from run release_1:
 `make signoff` from an empty build folder on a clean checkout of commit
 72a8e8a, with `signoff run --release` beside it at both levels. Rows marked
 slice_route_12 come from the slice built on commit 9db9f23 with the route,
 ECO, time_in and trim stages of commit fd8a19d and the swap stage of
 commit 63a45db, signed off by `make slice-signoff` after the swap stage.
-Rows marked top_route_12 come from a top build in a scratch checkout of
-commit 9db9f23 with the grid of commit 814d825, on release_1's slice views.
+Rows marked top_route_14 come from the top built in the main build folder
+from its floorplan with the flow of commit 66482de (the committed flow
+from commit e14de0a on, less the clock tree stage's pin buffers of
+f28b956, which are under trial), signed off by `signoff run --record` on
+commit abd4042.
 
 - slice (slice_route_12 after its swap stage): SIGNOFF PASS, 28 items
   passed. Setup +1.7 ps at SS and hold +1.3 ps at FF, both on time_in
   paths, are thin margins.
-- top (top_route_12): SIGNOFF FAIL on two stale pending rows (hold and the
-  drop now pass), on one slew pin (331.7 ps) and on port skew (46.7 ps),
-  with the wells tool row and the slice's level open.
+- top (top_route_14): SIGNOFF OPEN, 28 items passed; open is the wells
+  item alone, a tool row for which `make check-wells` stands in.
 - `signoff run --release`, which allows nothing open, failed at both levels
   in release_1.
-- the project's own checks ran at the end of release_1; flat timing, clock
-  levels and the drop sum ran again on top_route_12, and the SLVT share on
-  slice_route_12.
+- every own check ran on top_route_14 (runs/checks.rst): all pass but
+  flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,24 +61,24 @@ commit 9db9f23 with the grid of commit 814d825, on release_1's slice views.
 | slice port skew | 41.65 ps | 37.3 ps (41.9 ps before the trim stage) | slice_route_12 |
 | slice power | estimate | 32.2 mW | slice_route_12 |
 | slice static IR drop | 0.5% | 0.439% VDD, 0.458% VSS (0.33% and 0.29% in release_1) | slice_route_12 |
-| top setup, SS | met | +3.8 ps | top_route_12 |
-| top hold, func and shift | met | +7.5 ps at FF (-5.4 ps in top_route_11) | top_route_12 |
-| top slew | Liberty | 1 pin over, 331.7 ps against 320 ps (0 in top_route_11) | top_route_12 |
-| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_12 |
-| top DRC | clean | pass | top_route_12 |
-| top LVS | clean | no short; the well item is a tool fault (1,040 again with signoff 1.6d), `make check-wells` passes (13,584 taps in release_1) | top_route_12 |
-| top clocks | sign-off window, 60 ps clock pin slew | port skew 46.7 ps at SS against 41.65 ps on the band's west leaves (36.4 ps in top_route_11) | top_route_12 |
-| top static IR drop | 2% | 1.94% VDD, 1.91% VSS (2.14% and 2.26% in top_route_11) | top_route_12 |
-| top power | estimate | 181.7 mW with the four slices | top_route_12 |
-| static IR drop, sum of levels | 2.5% per rail | 2.27% VDD, 2.20% VSS, pass | `make check-ir-sum`, top_route_12 with release_1's slice |
-| flat timing, both levels and modes | met | func setup -2.3 ps at slow on the register port's command clock gate enable; hold -2.8 ps at fast in both modes inside u_slice0; shift meets at slow | `make flat-timing`, top_route_12 with release_1's slice |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +13.8, +22.0, +20.3, +13.0 ps at slow, +7.5, +3.3, +3.0, +4.9 ps at fast | `make check-clock-levels`, top_route_12 |
-| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, release_1 |
-| SLVT share | at most 32% of cells | 7.06% chip, 5.30% top, 7.36% slice | `make check-slvt`, slice_route_12 with release_1's top |
-| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, release_1 |
-| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, release_1 |
-| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, release_1 |
-| four-state reset | no unknown control output | pass | `make xcheck`, release_1 |
+| top setup, SS | met | +4.9 ps (+3.8 ps in top_route_12) | top_route_14 |
+| top hold, func and shift | met | +6.7 ps func, +2.4 ps shift at FF | top_route_14 |
+| top slew | Liberty | 0 pins over, worst 319 ps against 320 ps (1 pin over in top_route_12) | top_route_14 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_14 |
+| top DRC | clean | pass | top_route_14 |
+| top LVS | clean | no short or open; the well item is a tool fault (1,040 again with signoff 1.6d), `make check-wells` passes (13,584 taps) | top_route_14 |
+| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 29.1 / 31.1 / 33.0 ps at SS / TT / FF against 41.65 ps (46.7 ps in top_route_12), clock pin slew 41.0 ps | top_route_14 |
+| top static IR drop | 2% | 1.755% VDD, 1.734% VSS | top_route_14 |
+| top power | estimate | 181.0 mW with the four slices | top_route_14 |
+| static IR drop, sum of levels | 2.5% per rail | 2.19% VDD, 2.19% VSS, pass | `make check-ir-sum`, top_route_14 on slice_route_12 |
+| flat timing, both levels and modes | met | hold at fast -2.3 ps in both modes on u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3; setup and hold meet at slow (setup +0.5 ps) | `make flat-timing`, top_route_14 on slice_route_12 |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +14.6, +35.7, +33.7, +14.5 ps at slow | `make check-clock-levels`, top_route_14 |
+| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_route_14 |
+| SLVT share | at most 32% of cells | 7.06% chip, 5.29% top | `make check-slvt`, top_route_14 on slice_route_12 |
+| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, top_route_14 |
+| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, top_route_14 |
+| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, top_route_14 |
+| four-state reset | no unknown control output | pass | `make xcheck` on the RTL, run again with top_route_14 |
 
 ## What is closed and what is open
 
@@ -111,10 +116,13 @@ Closed:
 - the slice signs off: SIGNOFF PASS (slice_route_12 after its swap stage,
   which moved three time_in capture registers to SLVT on the routed
   database without a route, taking setup from -0.6 to +1.7 ps)
-- at the top: setup and hold in both modes, the static drop, routing, DRC,
-  the gate-level bench, equivalence, structure, the RTL comparison,
-  crossings, power, macros, grid and clock pin slew pass (top_route_12, on
-  release_1's slice views)
+- at the top, on the signed-off slice (top_route_14): every sign-off item
+  but the wells tool row passes, among them setup and hold in both modes,
+  slew (after the ECO's repeaters on nets within 30 ps of the limit), port
+  skew (29.1 ps, after the late band leaves and their branch buffer moved
+  to SLVT; the two attempts before, a stronger leaf buffer and a feed from
+  one level higher, made it worse), the drop, DRC, LVS shorts and opens,
+  equivalence and the gate-level bench
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
   pin order, the scan-port proof, the four-state check and the top's
@@ -126,22 +134,19 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause). Release
 1.0 carries its own figures for each (runs/release_1.rst).
 
-- top slew, 1 pin at 331.7 ps (top_route_12): a 105 um tap net that the
-  ECO read within the limit before its full route. The ECO now buffers nets
-  within 30 ps of the limit; no build has run with it yet.
-- top port skew, 46.7 ps at SS on the 15 leaves at the band's west end,
-  behind one late branch of the register tree (top_route_12; 36.4 ps in
-  top_route_11). A stronger buffer on each late leaf made it worse in
-  scratch and is not kept; the branch above the leaves is next.
-- flat timing (top_route_12 with release_1's slice): func setup -2.3 ps at
-  slow on the enable of the register port's command clock gate, and hold
-  -2.8 ps at fast in both modes on port queue entry registers inside
-  u_slice0, which the slice alone holds.
-- no top has been built and signed off on the views of slice_route_12
-- the top's levels check waits for a slice that passes
+- flat timing (top_route_14 on slice_route_12): hold at fast -2.3 ps on
+  u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3. Three
+  attempts: the ECO's register port clock gates in SLVT (top_route_14,
+  which took the func setup miss of top_route_12 away); a buffer at each
+  slice clock pin added in the ECO with 18 ps more hold margin into the
+  slices (top_route_15: flat hold at fast +2.2 ps, but setup at slow
+  -14.9 ps, not kept); the same pin buffers in the clock tree stage
+  (top_route_16, under trial).
+- the per-instance port slack after closure (item of the port budget),
+  which waits for flat timing to pass
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
-  1,040 n-wells inside the slices as untapped); `make check-wells` stands
-  in
+  1,040 n-wells inside the slices as untapped, tried again in top_route_14);
+  `make check-wells` stands in
 - a credit rotation that starves ports under full log saturation, found by
   the mutant work (runs/mutants_2.rst); slice mutant 100 and top mutant 28
   survive without a better test
