@@ -456,39 +456,12 @@ proc clear_delays {buffer} {
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set slice_buffers {}
 set index 0
-# PIN BUFFERS
-# A second BUFx12 stands 3 um outside each slice at its clock pin and takes
-# the wire from the feed buffer. The last common pin of clock paths inside a
-# slice is then at its pin, so that only the slice's own pin net stays
-# uncommon, as in the slice's sign-off. With the feed buffer's output as
-# that pin (top_route_14), the derates counted on the whole feed wire and
-# flat hold at fast inside u_slice3 was 5.8 ps worse than in the slice
-# alone (-1.0 ps). The same buffers added by the ECO (top_route_15) took
-# flat hold at fast to +2.2 ps, but the ECO chose its feed chains from
-# placement estimates of them and missed setup by 14.9 ps, so they are
-# placed here, before the taps are chosen and the top is routed.
 foreach iterm $slice_clocks {
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_slice_[incr index]]
   set output [odb::dbNet_create $block [$buffer getName]_clk]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
-  set pin_buffer [odb::dbInst_create $block $buffer_master [$buffer getName]_pin]
-  set pin_net [odb::dbNet_create $block [$buffer getName]_pin_clk]
-  $pin_net setSigType CLOCK
-  [$pin_buffer findITerm A] connect $output
-  [$pin_buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set box [[$iterm getInst] getBBox]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [expr {[$box xMin] - 3000 - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + 3000}]
-  }
-  $pin_buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
-  $pin_buffer setPlacementStatus PLACED
-  puts [format "%s: pin buffer %s at (%.1f, %.1f) um" [[$iterm getInst] getName] [$pin_buffer getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y]]
+  $iterm connect $output
   lappend slice_buffers $iterm $buffer
 }
 update_taps

@@ -173,9 +173,7 @@ set before_levels [clock_levels before $route_spef]
 puts "measured before the ECO: [elapsed]"
 
 # SLICE CLOCK FEEDS
-# Each slice pin is fed by a BUFx12 beside a tap of the register tree, whose
-# wire runs to a second BUFx12 at the pin; the chains below go between that
-# wire and the pin buffer, which is the driver of the pin's net. The
+# Each slice pin is fed by a BUFx12 beside a tap of the register tree. The
 # clock tree stage chose those taps on placement estimates of the feed
 # wires, which the routed wires beat by 40 to 60 ps at slow, so the slice
 # registers see the clock early. A chain of delay buffers goes between the
