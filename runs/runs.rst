@@ -445,4 +445,13 @@ Runs
      - 10 (same route)
      - 0 router violations after the ECO
      - as top_route_14 with 29 more cells
+   * - top_route_16
+     - wpf_top
+     - clock tree stage of commit f28b956 (a BUFx12 at each slice clock pin) to the ECO, on top_route_14's placement (scratch copy); not signed off, not kept
+     - -22.8 (ECO, slow)
+     - -162.7
+     - +1.5 (ECO, fast)
+     - 32
+     - 0 router violations after the route and after the ECO
+     - 89,012 um2 with the slices, 66% of the core
 

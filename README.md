@@ -29,10 +29,9 @@ slice_route_12 come from the slice built on commit 9db9f23 with the route,
 ECO, time_in and trim stages of commit fd8a19d and the swap stage of
 commit 63a45db, signed off by `make slice-signoff` after the swap stage.
 Rows marked top_route_14 come from the top built in the main build folder
-from its floorplan with the flow of commit 66482de (the committed flow
-from commit e14de0a on, less the clock tree stage's pin buffers of
-f28b956, which are under trial), signed off by `signoff run --record` on
-commit abd4042.
+from its floorplan with the flow of commit 66482de, which the committed
+flow matches again from commit c2be86b on, signed off by `signoff run
+--record` on commit abd4042.
 
 - slice (slice_route_12 after its swap stage): SIGNOFF PASS, 28 items
   passed. Setup +1.7 ps at SS and hold +1.3 ps at FF, both on time_in
@@ -141,7 +140,8 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
   slice clock pin added in the ECO with 18 ps more hold margin into the
   slices (top_route_15: flat hold at fast +2.2 ps, but setup at slow
   -14.9 ps, not kept); the same pin buffers in the clock tree stage
-  (top_route_16, under trial).
+  (top_route_16: the routed tree left 36 port register leaves more than
+  30 ps late, the latest 78.8 ps, so it was not kept).
 - the per-instance port slack after closure (item of the port budget),
   which waits for flat timing to pass
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
