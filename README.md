@@ -151,6 +151,16 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
   the mutant work (runs/mutants_2.rst); slice mutant 100 and top mutant 28
   survive without a better test
 
+Weaknesses that pass today but are listed:
+
+- thin margins: slice setup +1.7 ps at SS and hold +1.3 ps at FF on
+  time_in paths (slice_route_12), the top's worst slew pin 319 ps against
+  320 ps (top_route_14)
+- the slices' clock levels lie 21 ps apart at slow (+14.6 to +35.7 ps
+  from the top's mean), not within the 10 ps aimed at
+- one clock buffer pair of the slice's tree stage, time_in_leaf_1 and its
+  feed, drives nothing since the global route stage moved its registers
+
 ## Building
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with
