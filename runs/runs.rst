@@ -454,4 +454,13 @@ Runs
      - 32
      - 0 router violations after the route and after the ECO
      - 89,012 um2 with the slices, 66% of the core
+   * - top_route_17
+     - wpf_top
+     - as top_route_16 with the register tree's root delay chain left out of the feed taps (scratch commit); stopped in the ECO, not kept
+     - +7.7 (ECO, before repair)
+     - 0
+     - -36.6 (ECO, before repair)
+     - 38
+     - 0 router violations after the route
+     - as top_route_16
 

@@ -55,3 +55,25 @@ Keep the pin buffers out of the register tree's trunk: hang the feeds only
 on clk_regs or above (as top_route_14 did), or let the tap search skip the
 root's delay chain, and then judge the route by the port leaves before the
 ECO.
+
+top_route_17: the same, with the root delay chain left out of the feed taps
+----------------------------------------------------------------------------
+
+A scratch commit on top of f28b956 (not in the main history) left the nets
+of the register tree's root delay chain (clkbuf_regs_delay_*) and the
+gate delay chains out of the feed taps, and the top was rebuilt from its
+clock tree stage again. The south slices then hung on clk_regs with one
+delay buffer each, as intended. Global route overflow was 38. On the
+routed wires, before its repairs, the ECO read the top registers' mean at
+559.1 ps at slow (540.2 ps in top_route_14) and hold at fast -36.6 ps
+(total -11,081.8 ps). The ECO's port register leaf step then read 24
+leaves more than 30 ps late, the latest 67.2 ps, and 53.5 ps after the
+SLVT swaps (34 buffers), with the leaves expected from -23.5 to +52.2 ps
+around the mean. The run was stopped in the ECO.
+
+With the feeds off the trunk the band's leaves still came out about 40 ps
+later than in top_route_14, so the feed taps are not the whole cause. The
+pin buffers of the south slices stand at (148.8, 124.4) and (232.0, 124.4)
+um, in the spine next to the register tree's trunk buffers that run down
+to the band (clkbuf_1_0_1 stood at (155.3, 129.1) um in top_route_12); how
+they move the trunk's route was not read before the run was stopped.

@@ -134,14 +134,18 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
 1.0 carries its own figures for each (runs/release_1.rst).
 
 - flat timing (top_route_14 on slice_route_12): hold at fast -2.3 ps on
-  u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3. Three
+  u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3. Four
   attempts: the ECO's register port clock gates in SLVT (top_route_14,
   which took the func setup miss of top_route_12 away); a buffer at each
   slice clock pin added in the ECO with 18 ps more hold margin into the
   slices (top_route_15: flat hold at fast +2.2 ps, but setup at slow
   -14.9 ps, not kept); the same pin buffers in the clock tree stage
   (top_route_16: the routed tree left 36 port register leaves more than
-  30 ps late, the latest 78.8 ps, so it was not kept).
+  30 ps late, the latest 78.8 ps, so it was not kept), and again with the
+  feeds kept off the register tree's trunk (top_route_17: 24 leaves more
+  than 30 ps late, the latest 67.2 ps, stopped in the ECO). The pin
+  buffers fix the flat hold; placing them without moving the band's
+  clock leaves is the open step.
 - the per-instance port slack after closure (item of the port budget),
   which waits for flat timing to pass
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
