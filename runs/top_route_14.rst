@@ -199,4 +199,4 @@ What failed or went unchecked
 - Flat timing at fast, above.
 - The wells item of LVS stays a tool row; ``make check-wells`` stands in.
 - The slices' clock levels are 21 ps apart at slow.
-- ``make scan-shift`` passed on this build (runs/checks.rst).
+- ``make scan-shift`` passed on this build (record of own checks).

@@ -40,7 +40,7 @@ flow matches again from commit c2be86b on, signed off by `signoff run
   item alone, a tool row for which `make check-wells` stands in.
 - `signoff run --release`, which allows nothing open, failed at both levels
   in release_1.
-- every own check ran on top_route_14 (runs/checks.rst): all pass but
+- every own check ran on top_route_14 (record of own checks): all pass but
   flat timing.
 
 | target | specification | measured | run |
