@@ -72,7 +72,9 @@
       "+test=backpressure",
       "+test=registers",
       "+test=trigger",
-      "+test=shift"
+      "+test=shift",
+      "+test=reset_short",
+      "+test=log_share"
     ]
   },
   "spec": "doc/spec.rst",

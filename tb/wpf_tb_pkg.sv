@@ -109,6 +109,27 @@ package wpf_tb_pkg;
     return ((word ^ value) & mask) == 64'd0;
   endfunction
 
+  // SUSTAINED LATENCY CASES
+  // Tap to trig_out on one slice without bank contention, counted from the
+  // last event's transfer. The bounds are the burst latencies of the
+  // specification (Pipeline and latency), so a longer one is a regression.
+  typedef struct packed {
+    int ports;                         // ports of the slice, each with one event a cycle
+    bit write;                         // write hits, else marked reads
+    int cycles;
+    int bound;
+  } latency_case_t;
+
+  localparam int LATENCY_CASES = 26;
+  localparam latency_case_t LATENCY_TABLE[LATENCY_CASES] = '{
+    '{4, 1'b0, 1, 9}, '{4, 1'b0, 2, 10}, '{4, 1'b0, 3, 11}, '{4, 1'b0, 4, 12}, '{4, 1'b0, 5, 13},
+    '{4, 1'b0, 6, 14}, '{4, 1'b0, 8, 16}, '{4, 1'b0, 12, 20}, '{4, 1'b0, 24, 20},
+    '{2, 1'b1, 1, 8}, '{2, 1'b1, 2, 9}, '{2, 1'b1, 3, 10}, '{2, 1'b1, 4, 11}, '{2, 1'b1, 6, 13},
+    '{2, 1'b1, 8, 15}, '{2, 1'b1, 12, 19}, '{2, 1'b1, 20, 24}, '{2, 1'b1, 32, 24},
+    '{4, 1'b1, 1, 10}, '{4, 1'b1, 2, 13}, '{4, 1'b1, 3, 16}, '{4, 1'b1, 4, 19}, '{4, 1'b1, 6, 25},
+    '{4, 1'b1, 8, 31}, '{4, 1'b1, 12, 40}, '{4, 1'b1, 24, 40}
+  };
+
   // BENCH RECORDS
   typedef struct {
     int        port;

@@ -113,7 +113,7 @@ module wpf_top_tb;
     localparam int SETTLE = 64;        // longest expected wait from tap to compare
 
     // TRAFFIC
-    int mode[PORTS];                   // 0 off, 1 random, 2 write-hit stream
+    int mode[PORTS];                   // 0 off, 1 random, 2 write-hit stream, 3 own bank
     int rate_pct[PORTS];
     int write_pct = 50;
     int sticky_pct = 50;
@@ -192,6 +192,11 @@ module wpf_top_tb;
     hit_t group_hits[$];
     int group_ports[$];
     offer_t group_offers[$];
+
+    // TAP LOG
+    bit tap_log_on = 1'b0;
+    longint tap_log[PORTS][$];         // tap cycles of the transfers while tap_log_on
+    bit stale_watch = 1'b0;
 
     // CORE OUTPUT MONITOR
     bit reset_acted = 1'b0;
@@ -326,6 +331,18 @@ module wpf_top_tb;
       return o;
     endfunction
 
+    // bank 2l, where l is the port within its slice, with writes on page high 0 and reads on 1
+    function offer_t own_bank_offer(int p);
+      offer_t o;
+      int m;
+      m = traffic_memory[p / 4][0];
+      o.be = ($urandom_range(99) < write_pct) ? 8'($urandom_range(255, 1)) : 8'd0;
+      o.addr = make_addr(m, page_on_bank(m, 2 * (p % 4), o.be == 0), $urandom_range(16'hFFFF));
+      o.wdata = {$urandom, $urandom};
+      o.not_before = 0;
+      return o;
+    endfunction
+
     // write hit on memory 0x20 page 0x20, which is bank 0
     function offer_t stream_offer();
       offer_t o;
@@ -354,6 +371,10 @@ module wpf_top_tb;
         offer[p] = stream_offer();
         offer_valid[p] = 1'b1;
         offer_sticky[p] = 1'b1;
+      end else if (mode[p] == 3) begin
+        offer[p] = own_bank_offer(p);
+        offer_valid[p] = 1'b1;
+        offer_sticky[p] = 1'b1;
       end
     endfunction
 
@@ -378,6 +399,8 @@ module wpf_top_tb;
         stream_next[p] = t + 2;
       if (window_on)
         window_transfers[p / 4]++;
+      if (tap_log_on)
+        tap_log[p].push_back(t);
       if (p == debug_port)
         note($sformatf("transfer %s", event_text(ev)));
     endfunction
@@ -670,13 +693,17 @@ module wpf_top_tb;
           if (rst_n !== 1'b1 || rst_low_edges != 0)
             fail($sformatf("tap_ready %04h during core reset", tap_ready));
           else begin
-            if (tap_ready !== 16'hFFFF)
-              fail($sformatf("tap_ready %04h at the end of clearing, expected all ports", tap_ready));
+            // An early tap_ready leaves the model closed, so that the events
+            // it lets in are counted against the filter.
             if (cyc - release_cyc < 256)
               fail($sformatf("tap_ready rose %0d cycles after rst_n, clearing takes 256", cyc - release_cyc));
-            core_closed = 1'b0;
-            ack_forbidden = 1'b0;
-            ready_rise_cyc = cyc;
+            else begin
+              if (tap_ready !== 16'hFFFF)
+                fail($sformatf("tap_ready %04h at the end of clearing, expected all ports", tap_ready));
+              core_closed = 1'b0;
+              ack_forbidden = 1'b0;
+              ready_rise_cyc = cyc;
+            end
           end
         end
       end
@@ -1270,6 +1297,8 @@ module wpf_top_tb;
         "compare": test_compare();
         "credits": test_credits();
         "shift": test_shift();
+        "reset_short": test_reset_short();
+        "log_share": test_log_share();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d records checked", records));
@@ -1391,9 +1420,8 @@ module wpf_top_tb;
           worst = latency;
         expect_stalls(1, 1, "after four write hits in one cycle");
       end
-      $display("FIGURE trigger_latency_cycles %0d", worst);
 
-      // lane contention: six cycles of read hits on all four ports of one slice
+      // lane burst: six cycles of read hits on all four ports of one slice
       s = $urandom_range(3);
       set_stage(0, 24, 6'h3F, 16'hFFFF);
       arm(0);
@@ -1409,9 +1437,11 @@ module wpf_top_tb;
       if (latency + (t - first) > 10 + 24)
         fail($sformatf("lane burst: 24 hits took %0d cycles from the first tap", latency + (t - first)));
       $display("FIGURE lane_burst_latency_cycles %0d", lane_burst);
+      if (latency > worst)
+        worst = latency;
       expect_stalls(0, 0, "after read hits with no write ahead of them");
 
-      // log contention: back-to-back write hits on two ports of one slice
+      // log burst: back-to-back write hits on two ports of one slice
       s = $urandom_range(3);
       for (int target = 2; target <= 12; target += 10) begin
         set_stage(0, target, 6'h3F, 16'hFFFF);
@@ -1427,10 +1457,90 @@ module wpf_top_tb;
           fail($sformatf("log burst: the first two hits took %0d cycles, expected at most 8", latency));
         if (latency > 10 + target)
           fail($sformatf("log burst: %0d hits took %0d cycles from the first tap", target, latency));
+
+        // the last pair completes a target of 12
+        if (target == 12)
+          latency -= int'(t - first);
+        if (latency > worst)
+          worst = latency;
         wait_cycles(30);
         reg_expect_range(slice_reg(s, STALLS), 1, 12, $sformatf("slice %0d STALLS after the log burst", s));
       end
+
+      sustained_latency(worst);
+      $display("FIGURE trigger_latency_cycles %0d", worst);
       drain();
+    endtask
+
+    function string kind_name(bit write);
+      if (write)
+        return "write hits";
+      return "marked reads";
+    endfunction
+
+    // Port l of the slice alternates between banks 2l and 2l+1, and stage 0
+    // counts every event of the run. A case fails only beyond its own bound,
+    // and the requirement of 10 cycles is left to the figure.
+    task sustained_latency(inout int worst);
+      latency_case_t c;
+      longint first;
+      longint t;
+      int measured[LATENCY_CASES];
+      int latency;
+      int events;
+      int longest;
+      int s;
+      int bank;
+
+      for (int k = 0; k < SLICES; k++)
+        for (int b = 1; b < BANKS; b += 2)
+          mark(k, 8'h40, page_on_bank(8'h40, b, 0));
+      flush_bitmap();
+
+      // STAGE_TARGET holds 16 bits
+      longest = 0;
+      for (int i = 0; i < LATENCY_CASES; i++)
+        if (LATENCY_TABLE[i].ports * LATENCY_TABLE[i].cycles > longest)
+          longest = LATENCY_TABLE[i].ports * LATENCY_TABLE[i].cycles;
+      note($sformatf("the longest run has %0d events, within STAGE_TARGET, so every case counts to its last event",
+                     longest));
+      if (longest > 16'hFFFF)
+        fail($sformatf("bench: a latency case of %0d events exceeds STAGE_TARGET", longest));
+
+      for (int i = 0; i < LATENCY_CASES; i++) begin
+        c = LATENCY_TABLE[i];
+        s = $urandom_range(3);
+        events = c.ports * c.cycles;
+        set_stage(0, events, 6'(1 << s) | SELECT_READS | SELECT_WRITES, 16'hFFFF);
+        arm(0);
+        for (int burst = 0; burst < c.cycles; burst++)
+          for (int l = 0; l < c.ports; l++) begin
+            bank = 2 * l + burst % 2;
+            add(4 * s + l, make_addr(8'h40, page_on_bank(8'h40, bank, 0), 16'(16'h4000 + 16 * burst + l)),
+                c.write ? 8'($urandom_range(255, 1)) : 8'h00, {$urandom, $urandom});
+          end
+        burst_fire(first, t);
+        wait_trigger(t, c.bound + 40, latency);
+        measured[i] = latency;
+        note($sformatf("%0d %s a cycle for %0d cycles on slice %0d, taps %0d to %0d: trig_out %0d cycles after the last",
+                       c.ports, kind_name(c.write), c.cycles, s, first, t, latency));
+        if (latency > c.bound)
+          fail($sformatf("%0d %s a cycle for %0d cycles: trig_out %0d cycles after the last tap, bound %0d",
+                         c.ports, kind_name(c.write), c.cycles, latency, c.bound));
+        if (latency > worst)
+          worst = latency;
+
+        // idle trace and full credits before the next case
+        while (trace_idle < QUIET + 8)
+          @(negedge clk);
+      end
+
+      note("tap to trig_out without bank contention, from the last tap:");
+      for (int i = 0; i < LATENCY_CASES; i++) begin
+        c = LATENCY_TABLE[i];
+        note($sformatf("  %0d %s a cycle, %0d cycles: %0d (bound %0d)", c.ports, kind_name(c.write), c.cycles,
+                       measured[i], c.bound));
+      end
     endtask
 
     // events queued per port go back to back; returns the first and last tap cycles
@@ -1631,6 +1741,308 @@ module wpf_top_tb;
       wait_cycles($urandom_range(40, 20));
       core_reset_rise();
       wait_ready();
+    endtask
+
+    // SHORT CORE RESET
+    // rst_n is low for exactly the given number of clk edges, numbered from
+    // the first that samples it low, while every port offers in each cycle.
+    // Every port still holds credits as rst_n falls under the light load, and
+    // the logs are full under the full one.
+    task test_reset_short();
+      int errors_before;
+      watchdog_cycles = 100000;
+      init_run();
+      for (int samples = 2; samples <= 3; samples++)
+        for (int full = 0; full < 2; full++) begin
+          errors_before = errors;
+          short_reset(samples, full);
+          note($sformatf("reset of %0d low samples under the %s load: %0d errors", samples, load_name(full),
+                         errors - errors_before));
+        end
+    endtask
+
+    task short_reset(int samples, bit full);
+      longint edge0;                   // cyc after edge 0
+      longint release_edge;            // cyc at the first negedge with rst_n high
+      longint opened;                  // cyc at which tap_ready is first seen after the clear
+      longint first_tap;
+      longint taken[SLICES];
+      longint early[SLICES];
+      longint early_first[SLICES];
+      longint early_last[SLICES];
+      longint start_records;
+      int recent;
+      int k;
+      bit [31:0] data;
+
+      // Memories 0x70 to 0x73. The light load makes 0.8 write hits a cycle,
+      // under the trace's one record, and its reads are not marked, so no
+      // credit is held.
+      if (full)
+        write_hit_setup();
+      else
+        own_bank_setup(8'h70);
+      set_stage(0, 1, 6'h3F, 16'hFFFF);
+      trig_must_stay_low = 1'b0;
+      arm(0);
+      if (full) begin
+        write_pct = 100;
+        sticky_pct = 100;
+        random_traffic(100);
+      end else begin
+        write_pct = 5;
+        for (int p = 0; p < PORTS; p++)
+          mode[p] = 3;
+      end
+      wait_cycles(300);
+      if (trig_out !== 1'b1)
+        fail("trig_out did not rise before the short reset");
+
+      for (int p = 0; p < PORTS; p++)
+        tap_log[p].delete();
+      tap_log_on = 1'b1;
+      core_reset_fall();
+
+      // write hits of the last 8 cycles are still on their way
+      recent = 0;
+      foreach (pending[i])
+        if (pending[i].be != 0 && pending[i].cycle + 8 > cyc)
+          recent++;
+      note($sformatf("%0d low samples, %s load: tap_ready %04h and %0d recent write hits as rst_n falls", samples,
+                     load_name(full), tap_ready, recent));
+      if (recent == 0)
+        fail("no record on its way to the trace as rst_n falls");
+      while (rst_low_edges < 1)
+        @(negedge clk);
+      edge0 = cyc;
+      while (rst_low_edges < 2)
+        @(negedge clk);
+      trig_must_stay_low = 1'b1;
+
+      // outputs low from edge 1 until tap_ready rises after the clear
+      release_edge = 0;
+      opened = 0;
+      while (opened == 0) begin
+        k = int'(cyc - edge0);
+        if (rst_low_edges == samples && rst_n === 1'b0)
+          fork
+            release_before_edge();
+          join_none
+        if (release_edge == 0 && rst_n === 1'b1)
+          release_edge = cyc;
+        if (tap_ready !== 16'h0000) begin
+          if (release_edge != 0 && cyc - release_edge >= 256)
+            opened = cyc;
+          else
+            fail($sformatf("%0d low samples, edge %0d: tap_ready %04h before the banks are clear", samples, k,
+                           tap_ready));
+        end
+        if (trace_valid !== 1'b0)
+          fail($sformatf("%0d low samples, edge %0d: trace_valid high with %s (%s)", samples, k,
+                         stale_text(trace_data), record_text(trace_data)));
+        if (trig_out !== 1'b0)
+          fail($sformatf("%0d low samples, edge %0d: trig_out high after the reset", samples, k));
+        if (opened == 0 && release_edge != 0 && cyc > release_edge + 600) begin
+          fail($sformatf("%0d low samples: tap_ready still low 600 cycles after rst_n rose", samples));
+          opened = cyc;
+        end
+        if (opened == 0)
+          @(negedge clk);
+      end
+      note($sformatf("%0d low samples: rst_n high before edge %0d, tap_ready high after edge %0d", samples,
+                     release_edge - edge0, opened - edge0));
+
+      // records of memories 0x70 to 0x73 all come from before the reset
+      stale_watch = 1'b1;
+      fork
+        watch_stale_records();
+      join_none
+
+      // the events waiting at the ports go at the first edge with tap_ready
+      wait_cycles(30);
+      withdraw_offers();
+      wait_cycles(30);
+      tap_log_on = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        taken[s] = 0;
+        early[s] = 0;
+        early_first[s] = 0;
+        early_last[s] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        first_tap = 0;
+        foreach (tap_log[p][i]) begin
+          if (tap_log[p][i] < edge0 + 2)
+            continue;
+          taken[p / 4]++;
+          if (tap_log[p][i] <= opened) begin
+            if (early[p / 4] == 0)
+              early_first[p / 4] = tap_log[p][i];
+            early[p / 4]++;
+            early_last[p / 4] = tap_log[p][i];
+          end else if (first_tap == 0)
+            first_tap = tap_log[p][i];
+        end
+        if (first_tap != opened + 1)
+          fail($sformatf("%0d low samples: port %0d took its first event after the clear at edge %0d, expected %0d",
+                         samples, p, first_tap - edge0, opened + 1 - edge0));
+      end
+
+      // every event taken after edge 1 is counted, the early ones included
+      for (int s = 0; s < SLICES; s++) begin
+        if (early[s] != 0)
+          fail($sformatf("%0d low samples: slice %0d took %0d events at edges %0d to %0d, before the banks were clear",
+                         samples, s, early[s], early_first[s] - edge0, early_last[s] - edge0));
+        reg_read(slice_reg(s, EVENTS), data);
+        if (longint'(data) != taken[s])
+          fail($sformatf("%0d low samples: slice %0d EVENTS reads %0d, but %0d events were taken after edge 1%s",
+                         samples, s, data, taken[s],
+                         longint'(data) == taken[s] - early[s] ? ", so the early ones are lost" : ""));
+      end
+
+      // records start again from sequence 0
+      start_records = records;
+      own_bank_setup(8'h48);
+      count_every_hit();
+      write_pct = 50;
+      for (int p = 0; p < PORTS; p++)
+        mode[p] = 3;
+      wait_cycles(100);
+      drain();
+      stale_watch = 1'b0;
+      if (records == start_records)
+        fail($sformatf("%0d low samples: no record after the reset", samples));
+      for (int s = 0; s < SLICES; s++)
+        check_counters(s);
+      check_stage_count();
+      reg_expect(REG_STATUS, status_value(), "STATUS after the short reset");
+      sticky_pct = 50;
+    endtask
+
+    function string load_name(bit full);
+      if (full)
+        return "full";
+      return "light";
+    endfunction
+
+    // rst_n rises between the negedge and the next edge
+    task release_before_edge();
+      #(real'($urandom_range(850, 150)) / 1000.0 * (period_ns / 2.0));
+      rst_n = 1'b1;
+    endtask
+
+    function string stale_text(bit [255:0] r);
+      if (r[95:90] == 6'h1C)
+        return "a record from before the reset";
+      return "a record";
+    endfunction
+
+    task watch_stale_records();
+      while (stale_watch) begin
+        if (trace_valid === 1'b1 && trace_data[95:90] == 6'h1C)
+          fail($sformatf("record from before the reset on the trace (%s)", record_text(trace_data)));
+        @(negedge clk);
+      end
+    endtask
+
+    // entry 0 takes every event, and page high 0 of memory base + s is marked in every bank of slice s
+    task own_bank_setup(int base);
+      int m;
+      for (int s = 0; s < SLICES; s++) begin
+        m = base + s;
+        for (int i = 0; i < 2048; i++)
+          bitmap_want[s][i] = '0;
+        for (int b = 0; b < BANKS; b++)
+          mark(s, m, page_on_bank(m, b, 0));
+        traffic_memory[s].delete();
+        traffic_memory[s].push_back(m);
+      end
+      flush_bitmap();
+      for (int s = 0; s < SLICES; s++)
+        set_entry(s, 0, 32'h0, 32'hFFFF_FFFF, 0, 0, CTRL_ENABLE | CTRL_READS | CTRL_WRITES);
+    endtask
+
+    // LOG SPACE SHARING
+    // The four slices make four records a cycle against one on the trace, so
+    // the credits held for log places must go round the ports of each slice.
+    task test_log_share();
+      localparam int RUN = 6000;
+      localparam int FILLED = 300;     // the logs are full well before this
+      longint start;
+      longint taken[PORTS];
+      longint slice_taken[SLICES];
+      longint longest[PORTS];
+      longint previous;
+      real share;
+      watchdog_cycles = 30000;
+      init_run();
+      own_bank_setup(8'h48);
+      count_every_hit();
+      write_pct = 100;
+
+      for (int p = 0; p < PORTS; p++) begin
+        tap_log[p].delete();
+        mode[p] = 3;
+      end
+      tap_log_on = 1'b1;
+      @(negedge clk);
+      start = cyc + 1;
+      while (cyc < start + RUN) begin
+        @(negedge clk);
+        if (cyc == start + FILLED) begin
+          window_trace = 0;
+          window_cycles = 0;
+          window_on = 1'b1;
+        end
+      end
+      window_on = 1'b0;
+      tap_log_on = 1'b0;
+      withdraw_offers();
+      note($sformatf("trace busy in %0d of %0d cycles with the logs full", window_trace, window_cycles));
+      if (window_trace != window_cycles)
+        fail($sformatf("trace output idle in %0d cycles while every slice had records", window_cycles - window_trace));
+
+      // transfers at edges start to start + RUN - 1, and the longest wait once the logs are full
+      for (int s = 0; s < SLICES; s++)
+        slice_taken[s] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        taken[p] = 0;
+        longest[p] = 0;
+        previous = start + FILLED;
+        foreach (tap_log[p][i])
+          if (tap_log[p][i] >= start && tap_log[p][i] < start + RUN) begin
+            taken[p]++;
+            if (tap_log[p][i] > start + FILLED) begin
+              if (tap_log[p][i] - previous > longest[p])
+                longest[p] = tap_log[p][i] - previous;
+              previous = tap_log[p][i];
+            end
+          end
+        if (start + RUN - previous > longest[p])
+          longest[p] = start + RUN - previous;
+        slice_taken[p / 4] += taken[p];
+      end
+
+      // A port can be ahead of the rotation by the 7 credits it holds and
+      // the 7 held for it, about 1% of the 1,500 events of a slice. The
+      // bound of 20% to 30% also covers the start, before the logs fill.
+      // A slice frees a place every fourth cycle, so a port's turn comes
+      // every 16 cycles, and a wait of 32 allows one missed turn.
+      for (int p = 0; p < PORTS; p++) begin
+        share = 100.0 * real'(taken[p]) / real'(slice_taken[p / 4] > 0 ? slice_taken[p / 4] : 1);
+        note($sformatf("port %0d: %0d events in %0d cycles, %.1f%% of slice %0d, longest wait %0d cycles", p,
+                       taken[p], RUN, share, p / 4, longest[p]));
+        if (share < 20.0 || share > 30.0)
+          fail($sformatf("port %0d took %0d of the %0d events of slice %0d (%.1f%%), expected 25%% +/- 5%%", p,
+                         taken[p], slice_taken[p / 4], p / 4, share));
+        if (longest[p] > 32)
+          fail($sformatf("port %0d waited %0d cycles between transfers with the logs full, expected at most 32", p,
+                         longest[p]));
+      end
+      drain();
+      for (int s = 0; s < SLICES; s++)
+        check_counters(s);
+      check_stage_count();
     endtask
 
     // REGISTER PORT RESET
