@@ -50,13 +50,21 @@ module wpf_log_space (
 
   assign demand = grant | waiting;
 
+  // The next ration starts at the port after the last one served, so that
+  // frees at a fixed interval still go round every waiting port.
+  logic [1:0] after_served;
+
   always_comb begin
     logic [1:0] ahead;
     ahead = 2'd0;
     rationed = 4'd0;
+    after_served = start;
     for (int offset = 0; offset < 4; offset++) begin
       if (demand[2'(start + 2'(offset))]) begin
         rationed[2'(start + 2'(offset))] = 3'(ahead) < 3'(available);
+        if (3'(ahead) < 3'(available)) begin
+          after_served = 2'(start + 2'(offset) + 2'd1);
+        end
         ahead = ahead + 2'd1;
       end
     end
@@ -89,7 +97,9 @@ module wpf_log_space (
     end else begin
       spare <= available + 7'(freed);
       held <= held_next;
-      start <= start + 2'd1;
+      if (!plenty) begin
+        start <= after_served;
+      end
       tap_credit <= returned;
       credit_held <= |still_held;
     end

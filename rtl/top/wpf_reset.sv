@@ -2,7 +2,7 @@
 module wpf_reset (
   input  logic       clk,
   input  logic       rst_n,
-  output logic       reset_sync_n,   // synchronized rst_n, closes the output ports
+  output logic       reset_sync_n,   // synchronized rst_n, closes the output ports first
   output logic [3:0] band_reset_n,   // south band, one per port group
   output logic       spine_reset_n,
   output logic       north_reset_n,

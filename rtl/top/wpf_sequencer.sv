@@ -2,7 +2,7 @@
 module wpf_sequencer (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        ports_open,   // low from the edge at which the core reset is synchronized
+  input  logic        ports_open,   // low from the synchronized reset until the region reset releases
   input  logic        scan_en,
 
   // SLICE HITS, TWO LANES PER SLICE

@@ -43,6 +43,19 @@ module wpf_top (
   logic       north_reset_n;
   logic [3:0] slice_reset_n;
 
+  // PORT ENABLES
+  // An output port opens only when both the synchronized reset and the reset
+  // of the region behind it are high. The region resets release two edges
+  // after reset_sync_n, so the ports stay closed until the region flops have
+  // taken their reset values.
+  logic [3:0] band_open;
+  logic       trace_open;
+  logic       sequencer_open;
+
+  assign band_open = {4{reset_sync_n}} & band_reset_n;
+  assign trace_open = reset_sync_n & band_reset_n[1];
+  assign sequencer_open = reset_sync_n & north_reset_n;
+
   wpf_reset u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -79,7 +92,7 @@ module wpf_top (
   wpf_band u_band0 (
     .clk        (clk),
     .reset_n    (band_reset_n[0]),
-    .ports_open (reset_sync_n),
+    .ports_open (band_open[0]),
     .banks_clear(banks_clear),
     .tap_valid  (tap_valid[3:0]),
     .tap_ready  (tap_ready[3:0]),
@@ -98,7 +111,7 @@ module wpf_top (
   wpf_band u_band1 (
     .clk        (clk),
     .reset_n    (band_reset_n[1]),
-    .ports_open (reset_sync_n),
+    .ports_open (band_open[1]),
     .banks_clear(banks_clear),
     .tap_valid  (tap_valid[7:4]),
     .tap_ready  (tap_ready[7:4]),
@@ -117,7 +130,7 @@ module wpf_top (
   wpf_band u_band2 (
     .clk        (clk),
     .reset_n    (band_reset_n[2]),
-    .ports_open (reset_sync_n),
+    .ports_open (band_open[2]),
     .banks_clear(banks_clear),
     .tap_valid  (tap_valid[11:8]),
     .tap_ready  (tap_ready[11:8]),
@@ -136,7 +149,7 @@ module wpf_top (
   wpf_band u_band3 (
     .clk        (clk),
     .reset_n    (band_reset_n[3]),
-    .ports_open (reset_sync_n),
+    .ports_open (band_open[3]),
     .banks_clear(banks_clear),
     .tap_valid  (tap_valid[15:12]),
     .tap_ready  (tap_ready[15:12]),
@@ -250,7 +263,7 @@ module wpf_top (
   wpf_trace u_trace (
     .clk         (clk),
     .reset_n     (band_reset_n[1]),
-    .ports_open  (reset_sync_n),
+    .ports_open  (trace_open),
     .merged_valid(merged_valid),
     .merged_data (merged_data),
     .trace_valid (trace_valid),
@@ -326,7 +339,7 @@ module wpf_top (
   wpf_sequencer u_sequencer (
     .clk         (clk),
     .reset_n     (north_reset_n),
-    .ports_open  (reset_sync_n),
+    .ports_open  (sequencer_open),
     .scan_en     (scan_en),
     .hit_valid   (hit_valid),
     .hit_entry   (hit_entry),
