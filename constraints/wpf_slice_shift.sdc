@@ -6,10 +6,11 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode holds both scan controls high. The clock gates then pass the
-# clock, and test_mode holds the macro enables low so that shifting leaves the
-# bitmap and the log unchanged.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode stays high for the whole test and holds the macro enables low, so
+# that shifting leaves the bitmap and the log unchanged. scan_en is left free:
+# it switches between shift and capture in every pattern, so its tree to the
+# SE pins and the clock gate test enables is timed within the shift period,
+# with the input budget of every other port.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

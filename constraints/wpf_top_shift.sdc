@@ -6,9 +6,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode holds scan_en and test_mode high for the whole test, so the scan
-# muxes select the chains and test_mode keeps the macro enables low.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode stays high for the whole test and keeps the macro enables low.
+# scan_en switches between shift and capture in every pattern, so it is not
+# held here and is timed as a port below.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -35,6 +35,11 @@ set_output_delay {*}$core -max $port_budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # SCAN PORTS
+# The tester changes scan_en on the shift clock, and its tree reaches every
+# SE pin and clock gate test enable, in the slices too, within the period.
+set_input_delay {*}$core -max $port_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core -max $port_budget $core_scan_in
