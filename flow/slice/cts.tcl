@@ -648,6 +648,35 @@ foreach leaf $early_leaves {
 hang_port_registers $block 30.0 {time_in*} 20.0
 estimate_parasitics -placement
 
+# CLOCK PIN BUFFER
+# In the flat top the common point of two clock paths inside the slice is the
+# last cell that they share. With several loads on the clk port net that was
+# the top's feed buffer, so the derates counted on the top's wire to the pin
+# for every path inside the slice (flat hold at fast -1.0 ps against +4.8 ps
+# in the slice alone, run top_route_14). One buffer at the pin takes every
+# load of the port net, and the common point then lies inside the slice.
+set port_net [[$block findBTerm clk] getNet]
+set port_loads [$port_net getITerms]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_pin_buffer]
+set pin_net [odb::dbNet_create $block clk_pin_buffer_out]
+$pin_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $pin_net
+}
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $pin_net
+
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+lassign [centre $pin_box] pin_x pin_y
+set core [$block getCoreArea]
+set inset [expr {2 * $dbu}]
+set buffer_x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset - [[$pin_buffer getMaster] getWidth])}]
+set buffer_y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+$pin_buffer setLocation $buffer_x $buffer_y
+$pin_buffer setPlacementStatus PLACED
+puts "clk pin buffer: [llength $port_loads] loads moved from the port net"
+
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 10
 
@@ -667,5 +696,8 @@ report_stage cts
 lassign [branch_means $block] mean_free mean_gated
 puts [format "free registers at %.1f ps, gated at %.1f ps" $mean_free $mean_gated]
 report_macro_clocks $macro_gates $reports/cts_macro_clocks.rpt
+
+lassign [centre [$pin_buffer getBBox]] buffer_x buffer_y
+puts [format "clk pin buffer %.1f um from the pin" [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu)}]]
 
 save_stage build/wpf_slice/cts.odb

@@ -655,6 +655,11 @@ report_figures setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Hold keeps 10 ps: this session, with both corners loaded, read +5.0 ps
 # at fast where sign-off read -0.4 ps on tap inputs (run top_route_10).
+# Paths into the slices keep 18 ps more. The slice's timing view takes its
+# hold times at the midway latency of its tree, while flat timing derates
+# that tree late, and flat timing read 16.3 ps less than sign-off on
+# u_slice1's cfg_wdata pins (run top_route_14).
+set_clock_uncertainty -hold 26 [get_pins u_slice*/clk]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
