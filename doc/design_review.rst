@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second set of cases was raised later
-against the plan. Each row below is a fault that held for the plan, the fix
-that went into *Physalis-WPF specification*, and the test or run that covers
-it. Bench runs are named by their plusargs (``test=...``).
+against the plan. Each row below is a fault that held for the plan or the
+design, the fix that went into *Physalis-WPF specification*, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,11 @@ it. Bench runs are named by their plusargs (``test=...``).
        the request may run twice.
      - medium
      - The core side of the crossing is reset by ``reg_rst_n`` brought into
-       ``clk``. A pending request survives a core reset and runs once after
-       the core is out of reset and clear.
+       ``clk``. A request that the core has not performed when the
+       synchronized ``rst_n`` asserts is held, runs once after the core is
+       out of reset and clear, and is then acknowledged. An access performed
+       before that is still acknowledged, at most three ``reg_clk`` edges
+       after the synchronized assertion, and the reset undoes what it wrote.
      - ``test=reset_core`` (read and write in flight), ``test=reset_reg``
    * - R3
      - Two ports transfer write hits to one bank in one cycle. The one
@@ -50,8 +53,10 @@ it. Bench runs are named by their plusargs (``test=...``).
        or more.
      - high
      - Compare and reduce in one stage, the hit sent from the compare stage,
-       idle path of 8 cycles, 9 for four marked events at once. Sustained
-       bursts are named lane contention and reported.
+       idle path of 8 cycles, 9 for four marked reads at once and 10 for four
+       write hits. The failing case still takes more than 10 cycles and is
+       listed as a miss of the requirement with the other longer bursts
+       (specification, Pipeline and latency).
      - ``test=latency`` (figures ``trigger_latency_cycles`` and
        ``lane_burst_latency_cycles``)
    * - R5
@@ -59,8 +64,9 @@ it. Bench runs are named by their plusargs (``test=...``).
        registered together with its record, the sixth hit leaves at edge 11.
      - medium
      - A lane reports its hit when it compares, and only the record waits
-       for staging. Sustained write hits above one per cycle are named log
-       contention.
+       for staging. Longer runs of write hits above one per cycle miss the
+       requirement and are listed in the specification (Pipeline and
+       latency).
      - ``test=latency`` (back-to-back write hits on two ports)
    * - R6
      - With 6 queue entries, a credit register and the optional transport
@@ -121,6 +127,26 @@ it. Bench runs are named by their plusargs (``test=...``).
        surplus hits are dropped, and order means arrival at the hit
        collection register.
      - ``test=trigger``
+   * - S4
+     - ``rst_n`` is low across exactly two ``clk`` edges during traffic. The
+       output ports close on the synchronized reset alone, and the region
+       resets follow two edges later, so ``tap_ready``, ``trig_out`` and
+       ``trace_valid`` reopen for one cycle with values from before the
+       reset.
+     - high (data lost)
+     - Each port is gated with the reset of the region behind it as well as
+       the synchronized reset, so it stays closed until the core is out of
+       reset and the banks are clear.
+     - ``test=reset_short``
+   * - S5
+     - The log is full, the merge pops the slice every fourth cycle and all
+       four ports hold credits. The first port of the ration steps by one
+       every cycle, so every free meets the same port and all credits go to
+       it.
+     - high (three ports starve)
+     - Each ration starts at the port after the last one that the rationing
+       served, so the held credits go round the ports that hold them.
+     - ``test=log_share``
 
 Closure review
 --------------

@@ -33,7 +33,8 @@ Buses are flat packed vectors. Port p of a per-port bus owns bits
      - in
      - 1
      -
-     - register port clock, 100 MHz
+     - register port clock, 100 MHz; may stop between accesses once the
+       register port has been reset
    * - ``reg_rst_n``
      - in
      - 1
@@ -172,11 +173,17 @@ Trigger
 ^^^^^^^
 
 ``trig_out`` is registered. It rises at the edge after the last stage
-completes and holds until the sequencer is armed again. Without bank, lane or
-log contention it rises at most 8 cycles after the transfer of the event whose
-hit completes the last stage (the specification's idle pipeline), and at most
-10 in any case without bank contention where at most four marked events of a
-slice arrive in one cycle.
+completes and holds until the sequencer is armed again. For an event that
+meets no other event on its way, it rises 8 cycles after the transfer of the
+event whose hit completes the last stage.
+
+Without bank contention it rises at most 10 cycles after that transfer for a
+single cycle of up to four marked events in a slice, for two cycles of four
+marked reads, and for up to three cycles of two write hits. It takes more than
+10 cycles, which misses the requirement, for four marked reads a cycle over
+three cycles or more, two write hits a cycle over four cycles or more, and
+four write hits a cycle over two cycles or more. The figures are in
+*Physalis-WPF specification*, section "Pipeline and latency".
 
 South-edge pin order
 --------------------
@@ -220,6 +227,7 @@ Top block
      - STATUS
      - RO
      - [0] all banks clear, [1] ``trig_out``, [2] armed, [4:3] active stage
+       (while not armed, the stage that was active last, 0 after reset)
    * - 0x002
      - TRIG_CTRL
      - RW
@@ -286,8 +294,8 @@ Slice s (base 0x800 + 0x200 s)
    * - 0x007
      - STALLS
      - RO, write clears
-     - cycles in which a port holds a credit or the lanes were held for
-       staging room
+     - cycles in which the slice withholds a credit of any port, or the
+       lanes were held for staging room
    * - 0x040 + 8e
      - WATCH_LO(e)
      - RW
@@ -320,7 +328,9 @@ Slice s (base 0x800 + 0x200 s)
 Entries e from 0 to ``WATCH_ENTRIES`` - 1 exist (6 in this build). Counters
 wrap at 2^32. A write to a counter clears it, and an increment in the same
 cycle is lost. A write to TRIG_CTRL with bit 0 clear changes only the last
-stage. STATUS bit 1 shows ``trig_out`` as driven at the pin.
+stage, at once. A last stage below the active one makes the sequencer trigger
+when the active stage completes. STATUS bit 1 shows ``trig_out`` as driven at
+the pin.
 
 To mark the page (m, g) of a slice, set bit g[7:3] of word m in bank
 g[2:0] XOR m[2:0].
@@ -366,23 +376,28 @@ Requests that meet
      - The bank's round-robin arbiter grants one, and the other waits. The
        order of their records is the grant order.
    * - register request across a core reset
-     - The request is held, performed once after the core is out of reset and
-       the banks are clear, then acknowledged. It is never acknowledged during
-       reset or clearing.
+     - A request that the core has not performed when the synchronized
+       ``rst_n`` asserts is held, performed once after the core is out of
+       reset and the banks are clear, and then acknowledged. An access that
+       the core performed before that is still acknowledged, at most three
+       ``reg_clk`` edges after the synchronized assertion, and the reset
+       undoes what it wrote. A read acknowledged this way returns the value
+       from before the reset.
    * - register port reset during an access
      - The handshake is dropped. The core completes an access it had started,
        and no acknowledge is given for it.
    * - core reset during traffic
      - ``tap_ready``, ``trace_valid`` and ``trig_out`` fall at the second edge
-       at which ``rst_n`` is sampled low, and stay low through reset.
-       Events and records in flight are discarded.
+       at which ``rst_n`` is sampled low, and stay low until the core is out
+       of reset and the banks are clear. Events and records in flight are
+       discarded, and no value from before the reset comes out.
 
 Slice ports
 -----------
 
 Every input goes to a flop at the pin and every output comes from one. The
-exceptions are ``scan_en`` and ``test_mode``, which are static in each mode and
-go straight to the clock gates and the macro enables.
+exceptions are ``scan_en`` and ``test_mode``, which go straight to the scan
+flops, the clock gates and the macro enables.
 
 .. list-table::
    :header-rows: 1
@@ -434,16 +449,18 @@ go straight to the clock gates and the macro enables.
    * - ``log_pop``
      - in
      - 1
-     - read the oldest record
+     - read the oldest record, raised only for a record whose ``log_push``
+       has been seen
    * - ``log_valid``, ``log_data``
      - out
      - 1, 256
-     - the popped record, 3 cycles after ``log_pop``; a pop of an empty FIFO
-       is ignored
+     - the popped record, 3 cycles after ``log_pop``; port[3:2] reads 0, and
+       the merge writes the slice index; a pop of an empty FIFO is ignored
    * - ``hit_valid``, ``hit_entry``, ``hit_write``
      - out
      - 2, 2 x 4, 2
-     - one hit per lane; the entry reads 0 without a hit
+     - one hit per lane; ``hit_write`` is 1 when the hit is of a write, and
+       the entry reads 0 without a hit
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 9, 32
@@ -452,7 +469,8 @@ go straight to the clock gates and the macro enables.
      - out
      - 1, 32
      - access done, one cycle long, with read data (0 for a write); 3 cycles
-       after ``cfg_req``, 4 for BITMAP_DATA, and held until ``clear_done``
+       after ``cfg_req``, 4 for BITMAP_DATA; an access that arrives during
+       the clear is performed after it
    * - ``clear_done``
      - out
      - 1

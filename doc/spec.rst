@@ -141,30 +141,57 @@ Edges are counted from the rising edge at which an event transfers at the tap
 An event that meets no other event at a bank therefore raises ``trig_out`` at
 edge 8, against the limit of 10 cycles. When all four ports of a slice bring
 marked events in one cycle, the second pair waits one cycle for a lane and
-takes 9. When all four are write hits, the two-record staging buffer also
-holds the second pair for one cycle, and the last hit takes 10. The tenth
-cycle was planned for an extra transport stage, so that stage can only be
-added together with a deeper staging buffer.
+takes 9. A lane takes a write as soon as one staging place is sure for it, so
+of four write hits in one cycle the third takes 9 cycles and the fourth 10.
+The tenth cycle was planned for an extra transport stage, so that stage can
+only be added together with a deeper staging buffer.
 
 The prior contents reach the slice one cycle behind the rest of their event.
 They go through a second queue per port that is written and read one cycle
 after the event queue, so they join their event at edge 4.
 
-Two exceptions to the bound are named here, and the latency run reports them
-beside the contention-free figure.
-
-- *Lane contention.* The requirement fixes two lanes. A slice that is offered
-  more than two marked events per cycle for several cycles running queues them
-  in the marked queue, and each further cycle adds one to the latency. The
-  workload's 10% pass rate gives about 0.33 marked events per cycle, so it
-  cannot arise there.
-- *Log contention.* Write hits that arrive faster than one per cycle in one
-  slice fill the staging buffer, which takes one record per cycle, and the
-  lanes are then held. Hits of events already in a lane are not delayed.
-
 A bank conflict, or a queue that is still draining after one, is bank
-contention. These readings of the latency requirement are ours, and they are
-put to the requirement's owner as written here.
+contention. The requirement excludes bank contention and nothing else. Even
+without it, the design misses the limit of 10 cycles for longer bursts in one
+slice, for two reasons:
+
+- The requirement fixes two confirm lanes, so a slice confirms at most two
+  marked events a cycle. More wait in the marked queue, and each further
+  cycle of them adds to the latency.
+- The trace output takes one record a cycle for all four slices. Sustained
+  write hits wait for log places, and then the taps wait for credits.
+
+The table gives the latency from the transfer edge of the last event of a
+burst to the edge at which ``trig_out`` rises. Each burst is in one slice and
+meets no bank contention. Entry 0 is enabled for reads and writes over the
+whole range, a page is marked in each bank, each port of the slice has banks
+of its own, and stage 0 selects that slice with a target equal to the number
+of events. Every figure above 10 is a miss of the requirement.
+
+.. list-table:: Burst latency without bank contention
+   :header-rows: 1
+
+   * - events in each cycle
+     - cycles of them
+     - tap to ``trig_out`` (cycles)
+   * - four marked reads
+     - 1, 2, 3, 4, 5, 6, 8
+     - 9, 10, 11, 12, 13, 14, 16
+   * - four marked reads
+     - 12 and more (the credits throttle the taps)
+     - 20
+   * - two write hits
+     - 1, 2, 3, 4, 6, 8, 12
+     - 8, 9, 10, 11, 13, 15, 19
+   * - two write hits
+     - 20 and more
+     - 24
+   * - four write hits
+     - 1, 2, 3, 4, 6, 8
+     - 10, 13, 16, 19, 25, 31
+   * - four write hits
+     - 12 and more
+     - 40
 
 Arbitration and crossbar
 ------------------------
@@ -193,11 +220,11 @@ reports its hit at the slice pins at the next edge.
 
 A write hit becomes a record in the staging buffer, lane 0's record ahead of
 lane 1's when both hit in one cycle. The staging buffer writes one record per
-cycle into the log FIFO. The lanes are loaded only when the staging buffer is
-sure to have room for the write events that they take. The decision is made
-from registered counts, so no path runs from the compare into it. Room is
-reserved for every marked write, hit or not. Lanes load in queue order, so a
-read waits for staging only when it stands behind a held write.
+cycle into the log FIFO. A lane takes a write as soon as one staging place is
+sure for it. The decision is made from registered counts, so no path runs
+from the compare into it. Room is reserved for every marked write, hit or
+not. Lanes load in queue order, so a read waits for staging only when it
+stands behind a held write.
 
 Records of one slice reach the FIFO in the order of the marked queue, which
 is the grant order. For one port that is tap order.
@@ -238,10 +265,12 @@ The slice therefore keeps a count of log places:
 
 When an entry is granted its credit is returned only while a place is spare.
 Otherwise the credit is held in a per-port count and returned, in rotating
-port order, as places come free. Places come free when a lookup is unmarked,
-when a compare finds no write hit, and when the merge pops a record. After
-reset 38 places are spare, so a workload that keeps write hits under one
-record per cycle over all slices never holds a credit.
+port order, as places come free. When places are short, each ration starts at
+the port after the last one that the previous ration served, so the held
+credits go round every port that holds one. Places come free when a lookup is
+unmarked, when a compare finds no write hit, and when the merge pops a record.
+After reset 38 places are spare, so a workload that keeps write hits under
+one record per cycle over all slices never holds a credit.
 
 Records and timestamps
 ----------------------
@@ -320,7 +349,8 @@ counts for a stage when its slice, its entry and its type are all selected.
   high, and the sequencer is idle until it is armed again.
 - A target of 0 behaves as 1. A stage takes its target when it becomes
   active, so a target written while its stage is active counts from the next
-  arming.
+  arming. A selection (STAGE_SELECT, STAGE_ENTRIES) takes effect at once, for
+  the active stage too.
 - Arming clears the counts of all four stages. A stage beyond the last one is
   never reached, because the sequencer stops when the last stage completes.
 
@@ -359,11 +389,17 @@ Clocks, resets and modes
 The core clock is the quarter rate of the DDR5-4800 trace channel, whose
 38.4 GB/s take one 32-byte record per cycle.
 
-Modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and ``test_mode``
-are 1 and both clocks run at 100 MHz. Each clock domain has its own scan
-chains. Clock gates pass the clock while ``scan_en`` is 1. ``test_mode`` holds
-the chip enables and write enables of all macros low, so that shifting leaves
-the bitmap and the log unchanged.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and
+``test_mode`` is held at 1. Each clock domain has its own scan chains. Clock
+gates pass the clock while ``scan_en`` is 1. ``test_mode`` holds the chip
+enables and write enables of all macros low, so that shifting leaves the
+bitmap and the log unchanged.
+
+``scan_en`` switches between shift and capture in every pattern, so the shift
+constraints of both levels do not hold it constant. Its path from the port to
+every SE pin and clock gate test enable is timed for setup and hold within the
+10 ns shift period, with the input budget of the other ports (30% of the
+period at the top, the slice's own input budget at the slice).
 
 Resets:
 
@@ -375,23 +411,31 @@ Resets:
   enters and leaves reset at one edge.
 - ``tap_ready``, ``trace_valid`` and ``trig_out`` fall at the edge at which the
   synchronized ``rst_n`` asserts (the second edge at which ``rst_n`` is sampled
-  low). The distributed reset reaches the core at least one edge later, so no
-  port accepts a transfer while the logic behind it is in reset. Transfers
-  accepted before the ports close are discarded by the reset.
-- After the core leaves reset, the bank clear engine writes zeros into all 256
-  words of every bank (256 cycles). ``tap_ready`` stays low until every slice
-  has finished.
+  low). Each of them opens again only when both the synchronized ``rst_n`` and
+  the reset of the region behind it are released. The region resets assert
+  and release two edges after the synchronized ``rst_n``, so no port accepts a
+  transfer or shows a value from before the reset while the logic behind it
+  is in reset. Transfers accepted before the ports close are discarded by the
+  reset.
+- The core leaves reset three edges after the synchronized ``rst_n`` releases.
+  The timestamp is 0 after that edge, and ``tap_ready`` rises 256 edges later.
+  In between, the bank clear engine writes zeros into all 256 words of every
+  bank, and ``tap_ready`` stays low until every slice has finished.
 - A core reset clears the watch entries, the sequencer, the counters, the
   queues and the log. The bitmap is cleared by the clear engine.
 - The core side of the register crossing (request synchronizer, acknowledge and
   read-data hold) is reset by ``reg_rst_n`` brought into ``clk``, not by
-  ``rst_n``. A register request that is pending across a core reset is
-  performed once, after the core is out of reset and the banks are clear. No
-  acknowledge is raised while the core is in reset or clearing.
+  ``rst_n``. A request that the core has not performed when the synchronized
+  ``rst_n`` asserts is held, performed once after the core is out of reset and
+  the banks are clear, and then acknowledged. An access that the core
+  performed before that is still acknowledged, at most three ``reg_clk`` edges
+  after the synchronized assertion, and the reset undoes what it wrote.
 - ``reg_ack`` falls at the edge of ``reg_clk`` at which the synchronized
   ``reg_rst_n`` asserts. A reset of the register port alone drops its handshake
   and leaves core traffic running. An access that the core had already started
-  completes in the core, and no acknowledge is given for it.
+  completes in the core, and no acknowledge is given for it. A register port
+  reset drops a request that waits across a core reset, and the request is not
+  performed.
 
 Scan
 ----
