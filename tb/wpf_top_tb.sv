@@ -196,6 +196,7 @@ module wpf_top_tb;
     // TAP LOG
     bit tap_log_on = 1'b0;
     longint tap_log[PORTS][$];         // tap cycles of the transfers while tap_log_on
+    longint first_wait[PORTS];         // first edge that found the port offering without a credit, while tap_log_on
     bit stale_watch = 1'b0;
 
     // CORE OUTPUT MONITOR
@@ -237,6 +238,7 @@ module wpf_top_tb;
         last_tap[p] = 0;
         since_quiet[p] = 0;
         ready_low_seen[p] = 1'b0;
+        first_wait[p] = NEVER;
       end
       for (int s = 0; s < SLICES; s++) begin
         traffic_banks[s] = 8'hFF;
@@ -423,7 +425,8 @@ module wpf_top_tb;
         if (offer_valid[p] && tap_ready[p] === 1'b1) begin
           transfer(p, cyc + 1);
           offer_taken[p] = 1'b1;
-        end
+        end else if (offer_valid[p] && tap_log_on && first_wait[p] == NEVER)
+          first_wait[p] = cyc + 1;
       end
     endfunction
 
@@ -2040,9 +2043,129 @@ module wpf_top_tb;
                          longest[p]));
       end
       drain();
+
+      // return order with some ports of each slice idle
+      for (int round = 0; round < 4; round++)
+        return_order_round(round);
       for (int s = 0; s < SLICES; s++)
         check_counters(s);
       check_stage_count();
+    endtask
+
+    // RETURN ORDER
+    // With only some ports of a slice offering, a ration often starts at a
+    // port that holds no credit, and the next waiting port must be served.
+    // A credit returned at edge g brings a transfer at edge g + 2 once the
+    // port's band counter is empty, because every offering port offers in
+    // every cycle. From the edge at which each offering port of the slice has
+    // waited, the slice's transfers therefore give the order of its returns.
+    // Half of the events are reads of unmarked pages, which free their places
+    // at the lookup, so that some rations cover several ports.
+    function int next_waiting(bit [3:0] waiting, int port);
+      for (int step = 1; step <= 4; step++)
+        if (waiting[(port + step) % 4])
+          return (port + step) % 4;
+      return port;
+    endfunction
+
+    function string port_list(bit [3:0] ports);
+      string text;
+      text = "";
+      for (int l = 0; l < 4; l++)
+        if (ports[l])
+          text = {text, text == "" ? "" : ",", $sformatf("%0d", l)};
+      return {"{", text, "}"};
+    endfunction
+
+    task return_order_round(int round);
+      localparam int RUN = 700;
+      localparam int MIN_RETURNS = 100;
+      bit [3:0] patterns[4] = '{4'b0101, 4'b0011, 4'b1100, 4'b1101};
+      bit [3:0] waiting[SLICES];
+      bit [3:0] taken_at[longint];     // local ports that transfer at an edge
+      longint from;
+      longint tap_edge;
+      int due;
+      int port;
+      int returns;
+      int several;
+      int wrong;
+      string first_wrong;
+
+      for (int s = 0; s < SLICES; s++) begin
+        waiting[s] = patterns[(s + round) % 4];
+        for (int l = 0; l < 4; l++)
+          mode[4 * s + l] = waiting[s][l] ? 3 : 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        tap_log[p].delete();
+        first_wait[p] = NEVER;
+      end
+      write_pct = 50;
+      tap_log_on = 1'b1;
+      wait_cycles(RUN);
+      tap_log_on = 1'b0;
+      drain();
+
+      for (int s = 0; s < SLICES; s++) begin
+        from = 0;
+        for (int l = 0; l < 4; l++)
+          if (waiting[s][l] && first_wait[4 * s + l] > from)
+            from = first_wait[4 * s + l];
+        if (from == NEVER) begin
+          fail($sformatf("slice %0d, ports %s offering: a port never waited for a credit in %0d cycles", s,
+                         port_list(waiting[s]), RUN));
+          continue;
+        end
+        taken_at.delete();
+        for (int l = 0; l < 4; l++)
+          if (waiting[s][l])
+            foreach (tap_log[4 * s + l][i]) begin
+              tap_edge = tap_log[4 * s + l][i];
+              if (tap_edge >= from)
+                taken_at[tap_edge] = (taken_at.exists(tap_edge) ? taken_at[tap_edge] : 4'b0000) | 4'(1 << l);
+            end
+
+        // Returns at one edge take consecutive waiting ports from the one due,
+        // and the next edge's returns start after the last of them. The first
+        // edge with a single return sets the port due, and so does the first
+        // one after an error.
+        due = -1;
+        returns = 0;
+        several = 0;
+        wrong = 0;
+        first_wrong = "";
+        foreach (taken_at[t]) begin
+          if (due < 0) begin
+            if ($countones(taken_at[t]) == 1)
+              for (int l = 0; l < 4; l++)
+                if (taken_at[t][l])
+                  due = next_waiting(waiting[s], l);
+            continue;
+          end
+          port = due;
+          for (int k = 0; k < $countones(taken_at[t]) && port >= 0; k++)
+            port = taken_at[t][port] ? next_waiting(waiting[s], port) : -1;
+          if (port < 0) begin
+            wrong++;
+            if (wrong == 1)
+              first_wrong = $sformatf("ports %s transferred at edge %0d with port %0d due", port_list(taken_at[t]),
+                                      t, due);
+          end else begin
+            returns += $countones(taken_at[t]);
+            several += int'($countones(taken_at[t]) > 1);
+          end
+          due = port;
+        end
+        note($sformatf("slice %0d, ports %s: %0d credit returns in rotation from edge %0d, %0d edges with several", s,
+                       port_list(waiting[s]), returns, from, several));
+        if (wrong != 0)
+          fail($sformatf("slice %0d, ports %s offering: %0d edges with credit returns out of rotation, first %s", s,
+                         port_list(waiting[s]), wrong, first_wrong));
+        if (returns < MIN_RETURNS)
+          fail($sformatf("slice %0d, ports %s offering: %0d credit returns in rotation, expected at least %0d", s,
+                         port_list(waiting[s]), returns, MIN_RETURNS));
+      end
     endtask
 
     // REGISTER PORT RESET
