@@ -676,6 +676,7 @@ set buffer_y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inse
 $pin_buffer setLocation $buffer_x $buffer_y
 $pin_buffer setPlacementStatus PLACED
 puts "clk pin buffer: [llength $port_loads] loads moved from the port net"
+estimate_parasitics -placement
 
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 10
