@@ -33,12 +33,20 @@ early: slice-place top-synth
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off run of each, then the
-# project's own checks. A level's verdict is in its log, and the run goes on
-# past a failing level so that every miss is known.
-top-signoff: top-final slice-signoff
-	-signoff run signoff/wpf_top.toml --record --out build/signoff/wpf_top -j 8 \
+# project's own checks. The run goes on past a failing level so that every
+# miss is known, and fails at the end unless both levels give SIGNOFF PASS
+# and every own check passes. The verdict is the last line of a level's log.
+# OPEN and PARTIAL exit 0, so the line is read and not the exit code.
+signoff_passed = tail -n 1 $(1) | grep -qE '^SIGNOFF PASS( |$$)'
+
+top-signoff: top-final $(SLICE_SIGNED_OFF)
+	-signoff run signoff/wpf_top.toml --record --out build/signoff/wpf_top -j $(TOP_THREADS) \
 	  > build/wpf_top/logs/signoff.log 2>&1
 	@tail -n 3 build/wpf_top/logs/signoff.log
+	@status=0; \
+	test -f $(SLICE_SIGNED_OFF) || { echo "wpf_slice: not signed off"; status=1; }; \
+	$(call signoff_passed,build/wpf_top/logs/signoff.log) || { echo "wpf_top: not signed off"; status=1; }; \
+	exit $$status
 
 # The top is built on the slice's routed views, and no top target starts a
 # slice stage, so the order is spelled out: the slice to its views with the
@@ -46,9 +54,10 @@ top-signoff: top-final slice-signoff
 # then the top's sign-off.
 signoff:
 	$(MAKE) --no-print-directory -j2 slice-views slice-final top-synth
-	$(MAKE) --no-print-directory -j2 slice-signoff top-final
-	$(MAKE) --no-print-directory top-signoff
-	-$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 top-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI
 ci:

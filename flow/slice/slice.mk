@@ -178,10 +178,18 @@ $(SLICE_BUILD)/reports/macro_clocks.rpt: $(foreach corner,slow typical fast,$(SL
 	@tail -n 1 $(SLICE_BUILD)/logs/macro_clocks.log
 
 # SIGN-OFF
-build/signoff/wpf_slice/report.json: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v $(SLICE_SIGNOFF_STAMP)
+# Sign-off writes its report whatever the verdict, so the run is marked done
+# by a stamp that only SIGNOFF PASS writes, and a slice that is not signed
+# off runs again in the next make. The run itself succeeds on any verdict,
+# so that the top's sign-off still follows it, and slice-signoff judges it.
+SLICE_SIGNED_OFF := $(SLICE_BUILD)/signed_off
+
+$(SLICE_SIGNED_OFF): $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v $(SLICE_SIGNOFF_STAMP)
+	@rm -f $@
 	-signoff run signoff/wpf_slice.toml --record --out build/signoff/wpf_slice -j $(SLICE_THREADS) \
 	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
+	@if $(call signoff_passed,$(SLICE_BUILD)/logs/signoff.log); then tail -n 1 $(SLICE_BUILD)/logs/signoff.log > $@; fi
 
 .PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-trim slice-swap slice-final slice-views slice-signoff
 slice-scan: $(SLICE_BUILD)/scan.odb
@@ -194,4 +202,5 @@ slice-swap: $(SLICE_BUILD)/swapped.odb
 slice-final: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/route.png
 slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/wpf_slice_$(corner).lib) \
   $(SLICE_BUILD)/reports/macro_clocks.rpt
-slice-signoff: build/signoff/wpf_slice/report.json
+slice-signoff: $(SLICE_SIGNED_OFF)
+	@test -f $< || { echo "wpf_slice: not signed off"; exit 1; }

@@ -179,7 +179,7 @@ signed off.
 | `make slice-place` | slice synthesis, floorplan, macros, pins, power grid, placement |
 | `make top-place` | top synthesis, floorplan, pins, power grid, placement |
 | `make slice-final`, `make top-final` | each level through scan, clock tree, routing and GDS |
-| `make signoff` | every level to GDS, `signoff run` of each, then `make own-checks` |
+| `make signoff` | every level to GDS, `signoff run` of each, then `make own-checks`; fails unless both levels give SIGNOFF PASS and every own check passes |
 | `make own-checks` | the project's own checks listed in runs/checks.rst |
 | `make model` | the throughput model of one slice |
 
