@@ -83,8 +83,9 @@ or shift.
      - parasitics
      - sign-off's ``parasitics/SS``, ``TT`` and ``FF.spef``
      - the slice's ``views/wpf_slice.spef``
-   * - ``<level>_<mode>.sdc``
-     - constraints of the mode, with every port reference resolved
+   * - ``<level>_<mode>_<corner>.sdc``
+     - constraints of the mode, with every port reference resolved at the
+       corner
      - ``constraints/wpf_top_<mode>.sdc``
      - ``constraints/wpf_slice_<mode>.sdc``
    * - ``<level>_<corner>.lib``
@@ -109,11 +110,18 @@ Notes on the views:
 - The top's abstract closes every layer the top uses over the whole block
   (M1 to M9), so the chip routes nothing over it and meets its supply on
   the M9 straps.
-- The project's SDCs take the port reference register from sign-off's
-  clock procedures, which measure the clock tree. The handed-off SDC is written by
-  the tool (``write_sdc``) after reading the project's SDC with the
-  netlist and slow-corner parasitics, so it names the chosen reference
-  register and reads without those procedures.
+- The project's SDCs count the port budgets from the register nearest the
+  mean clock arrival, which sign-off's clock procedures pick at the one
+  corner that each sign-off session reads. The register differs between
+  corners, so each mode has one SDC for each corner, written by the tool
+  (``write_sdc``) after reading the project's SDC with the netlist and that
+  corner's parasitics and libraries. It names the chosen register and
+  reads without those procedures.
+- The chip should time each corner with its own SDC, setup from the slow
+  file and hold from the fast one, as sign-off did. We did not join the
+  slow corner's ``-max`` delays and the fast corner's ``-min`` delays in one
+  file, because OpenSTA keeps one reference pin for each port and clock
+  edge, and the last delay read sets it for both.
 - Each Liberty model is written from the main mode less
   ``set_driving_cell``, because ``write_timing_model`` folds the input
   driver into every arc, the clock's too. The top's model reads the slice
@@ -129,9 +137,15 @@ that cannot be read, or reads with a warning, fails the target:
      - read by
      - what is checked
    * - netlist, SPEF, SDC, Liberty
-     - sta, one session a corner (func at slow and typical, shift at fast)
+     - sta, one session for each mode and corner
      - links, parasitics and constraints read without a warning, the timing
        is reported, and every port of the netlist is a pin of the model
+   * - netlist, SPEF, SDC
+     - OpenROAD, one session for each mode and corner, as in sign-off,
+       which leaves the clock pins of macros out of the mean
+     - every port delay with a reference pin counts from the register
+       nearest the corner's mean clock arrival, picked afresh by sign-off's
+       clock procedures
    * - LEF, DEF
      - OpenROAD
      - the DEF reads against the kit's LEF and the slice abstract, every
@@ -735,7 +749,9 @@ count.
 #. ``make top-final top-bumps`` builds the top on those views and writes
    the feed points.
 #. ``make signoff`` runs sign-off at both levels and then the project's own
-   checks (``make own-checks``).
+   checks (``make own-checks``). It goes on past a level that is not signed
+   off, and fails unless both levels give SIGNOFF PASS and every own check
+   passes.
 #. ``make -j2 handoff HANDOFF_RUN=<run>`` writes the views, reads each one
    back and writes the manifest. Each session of the target runs on one
    thread.

@@ -113,19 +113,24 @@ $(HANDOFF_TOP)/wpf_top_%.lib: $(HANDOFF_TOP)/wpf_top.v $(HANDOFF_TOP)/wpf_top_%.
 	$(call handoff_session,$(call handoff_env,wpf_top) HANDOFF_CORNER=$* HANDOFF_SDC=constraints/wpf_top_func.sdc \
 	  $(HANDOFF_OPENROAD) scripts/handoff/model.tcl,model_wpf_top_$*)
 
-# SDC OF EACH MODE
-# Written at the slow corner, where sign-off's clock procedures pick each port's
-# reference register.
-$(HANDOFF_SLICE)/wpf_slice_%.sdc: $(HANDOFF_SLICE)/wpf_slice.v $(HANDOFF_SLICE)/wpf_slice_slow.spef \
+# SDC OF EACH MODE AND CORNER
+# Sign-off reads one corner a session, and its clock procedures count the
+# port budgets from the register nearest that corner's mean clock arrival.
+# Each SDC is written in a session of its own corner, so that it names the
+# register sign-off timed against there.
+define handoff_sdc
+$(HANDOFF_SLICE)/wpf_slice_%_$(1).sdc: $(HANDOFF_SLICE)/wpf_slice.v $(HANDOFF_SLICE)/wpf_slice_$(1).spef \
     constraints/wpf_slice_%.sdc scripts/handoff/sdc.tcl scripts/handoff/session.tcl
-	$(call handoff_session,$(call handoff_env,wpf_slice) HANDOFF_CORNER=slow HANDOFF_MODE=$* \
-	  HANDOFF_SDC=constraints/wpf_slice_$*.sdc $(HANDOFF_OPENROAD) scripts/handoff/sdc.tcl,sdc_wpf_slice_$*)
+	$$(call handoff_session,$$(call handoff_env,wpf_slice) HANDOFF_CORNER=$(1) HANDOFF_MODE=$$* \
+	  HANDOFF_SDC=constraints/wpf_slice_$$*.sdc $(HANDOFF_OPENROAD) scripts/handoff/sdc.tcl,sdc_wpf_slice_$$*_$(1))
 
-$(HANDOFF_TOP)/wpf_top_%.sdc: $(HANDOFF_TOP)/wpf_top.v $(HANDOFF_TOP)/wpf_top_slow.spef \
-    $(HANDOFF_SLICE)/wpf_slice_slow.lib $(HANDOFF_SLICE)/wpf_slice.lef \
+$(HANDOFF_TOP)/wpf_top_%_$(1).sdc: $(HANDOFF_TOP)/wpf_top.v $(HANDOFF_TOP)/wpf_top_$(1).spef \
+    $(HANDOFF_SLICE)/wpf_slice_$(1).lib $(HANDOFF_SLICE)/wpf_slice.lef \
     constraints/wpf_top_%.sdc scripts/handoff/sdc.tcl scripts/handoff/session.tcl
-	$(call handoff_session,$(call handoff_env,wpf_top) HANDOFF_CORNER=slow HANDOFF_MODE=$* \
-	  HANDOFF_SDC=constraints/wpf_top_$*.sdc $(HANDOFF_OPENROAD) scripts/handoff/sdc.tcl,sdc_wpf_top_$*)
+	$$(call handoff_session,$$(call handoff_env,wpf_top) HANDOFF_CORNER=$(1) HANDOFF_MODE=$$* \
+	  HANDOFF_SDC=constraints/wpf_top_$$*.sdc $(HANDOFF_OPENROAD) scripts/handoff/sdc.tcl,sdc_wpf_top_$$*_$(1))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(corner))))
 
 # SCAN
 $(HANDOFF_SLICE)/wpf_slice.stil: $(HANDOFF_SLICE)/wpf_slice.v scripts/handoff/scan.py
@@ -138,22 +143,26 @@ $(HANDOFF_TOP)/wpf_top.stil: $(HANDOFF_TOP)/wpf_top.v $(HANDOFF_SLICE)/wpf_slice
 
 # VIEWS
 handoff_views = $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.gds .def .lef .v _physical.v .stil \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 HANDOFF_VIEWS := $(call handoff_views,wpf_slice) $(call handoff_views,wpf_top)
 
 # READ BACK
-# Each corner is timed once by sta on the netlist and its own parasitics, in
-# the main mode at the slow and typical corners and in shift at the fast
-# corner, so every SDC and every model is read.
-HANDOFF_TIMED := slow=func typical=func fast=shift
-
+# sta times each mode at each corner, as sign-off does, on the netlist with
+# the corner's parasitics, SDC and model, so every SDC and every model is read.
+# An OpenROAD session of each mode and corner then checks that the SDC counts
+# every port delay from the register sign-off picks there.
 define handoff_level
 $(HANDOFF_DONE)/timing_$(1)_%: $(filter $(HANDOFF_OUT)/$(1)/%,$(HANDOFF_VIEWS)) $(HANDOFF_SLICE)/wpf_slice_slow.lib \
     $(HANDOFF_SLICE)/wpf_slice_typical.lib $(HANDOFF_SLICE)/wpf_slice_fast.lib \
     scripts/handoff/readback_timing.tcl scripts/handoff/session.tcl
-	$$(call handoff_read_back,$$(call handoff_env,$(1)) HANDOFF_CORNER=$$* \
-	  HANDOFF_MODE=$$(patsubst $$*=%,%,$$(filter $$*=%,$(HANDOFF_TIMED))) \
-	  $(HANDOFF_STA) scripts/handoff/readback_timing.tcl,read_timing_$(1)_$$*)
+	$$(call handoff_read_back,$$(call handoff_env,$(1)) HANDOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
+	  HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) $(HANDOFF_STA) scripts/handoff/readback_timing.tcl,read_timing_$(1)_$$*)
+
+$(HANDOFF_DONE)/references_$(1)_%: $(filter $(HANDOFF_OUT)/$(1)/%,$(HANDOFF_VIEWS)) $(HANDOFF_SLICE)/wpf_slice.lef \
+    $(HANDOFF_SLICE)/wpf_slice_slow.lib $(HANDOFF_SLICE)/wpf_slice_typical.lib $(HANDOFF_SLICE)/wpf_slice_fast.lib \
+    scripts/handoff/readback_references.tcl scripts/handoff/session.tcl
+	$$(call handoff_read_back,$$(call handoff_env,$(1)) HANDOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
+	  HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) $(HANDOFF_OPENROAD) scripts/handoff/readback_references.tcl,read_references_$(1)_$$*)
 
 $(HANDOFF_DONE)/layout_$(1): $(HANDOFF_OUT)/$(1)/$(1).lef $(HANDOFF_OUT)/$(1)/$(1).def $(HANDOFF_SLICE)/wpf_slice.lef \
     scripts/handoff/readback_layout.tcl scripts/handoff/lefs.tcl
@@ -174,7 +183,9 @@ endef
 $(foreach level,wpf_slice wpf_top,$(eval $(call handoff_level,$(level))))
 
 HANDOFF_READ_BACK := $(foreach level,wpf_slice wpf_top,$(addprefix $(HANDOFF_DONE)/,\
-  $(foreach corner,$(HANDOFF_CORNERS),timing_$(level)_$(corner)) layout_$(level) netlist_$(level) gds_$(level) scan_$(level)))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing_$(level)_$(mode)_$(corner) \
+    references_$(level)_$(mode)_$(corner))) \
+  layout_$(level) netlist_$(level) gds_$(level) scan_$(level)))
 
 # MANIFEST
 # Rewritten on every hand-off, because the run and the commit may change

@@ -5,7 +5,7 @@ set mode $::env(HANDOFF_MODE)
 read_verilog $views/$level.v
 link_design $level
 read_spef $views/${level}_$corner.spef
-read_sdc $views/${level}_$mode.sdc
+read_sdc $views/${level}_${mode}_$corner.sdc
 
 set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
 puts "clocks: $clocks"
