@@ -16,6 +16,15 @@ under them with the tap pins along the south edge.
 
 ## Targets and results
 
+The RTL changed after the layout runs below: the output ports now open only
+after the region resets release, and held log credits rotate after the last
+port served (commit de05fa9). scan_en is timed in shift mode from commit
+0194e99 on, and the flow gained a clock buffer at the slice's clk pin and
+more hold margin into the slices (commit c93f813). Every layout figure below
+comes from the design before those changes, and no layout of the changed
+design is signed off yet. Bench, coverage and mutant figures marked
+mutants_3 come from the changed RTL at commit 81fb2e0.
+
 The slice is signed off: `make slice-signoff` gives SIGNOFF PASS for
 `wpf_slice` in run slice_route_12 after its swap stage (commit 63a45db).
 The top is not signed off: on those views, run top_route_14 (flow of
@@ -46,10 +55,10 @@ flow matches again from commit c2be86b on, signed off by `signoff run
 | target | specification | measured | run |
 |---|---|---|---|
 | slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, release_1 |
-| tap to trigger, no bank contention | at most 10 cycles | 10 | bench `latency`, release_1 |
-| marked burst latency | reported only | 14 cycles | bench `latency`, release_1 |
-| mutants killed | sign-off limit | slice 93.3% (control 80%), top 96.7% (control 90%) | release_1 |
-| line and branch coverage | 90% | slice 100% lines, 98.6% branches; top 99.4%, 98.4% | release_1 |
+| tap to trigger, no bank contention | at most 10 cycles | missed: 40 cycles for four write hits a cycle over 12 cycles or more; single events 8, one cycle of four marked events 9 or 10 | bench `latency`, mutants_3 |
+| marked burst latency | reported only | 14 cycles | bench `latency`, mutants_3 |
+| mutants killed | sign-off limit | slice 93.3% (control 85%), top 96.7% (control 90%) | mutants_3 |
+| line and branch coverage | 90% | top 99.4% lines, 98.4% branches | mutants_3 |
 | slice cells | about 25,000 | 37,562 synthesized (6 watch entries), 46,528 placed | slice_route_12 |
 | slice utilization | 53% | 52.0% placed (the placement stage is unchanged since slice_eco_3), 61.7% routed (8,353 um2 of cells) | slice_route_12 |
 | slice die area | at most 21,000 um2 | 20,944 um2 | release_1 |
@@ -151,9 +160,13 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
   1,040 n-wells inside the slices as untapped, tried again in top_route_14);
   `make check-wells` stands in
-- a credit rotation that starves ports under full log saturation, found by
-  the mutant work (runs/mutants_2.rst); slice mutant 100 and top mutant 28
-  survive without a better test
+- the latency requirement: without bank contention, bursts of marked
+  events in one slice take up to 40 cycles against 10 (specification,
+  Pipeline and latency), because the two confirm lanes take two marked
+  events a cycle and the trace one record a cycle for all four slices;
+  sign-off's goal row stands in `signoff/pending`
+- top mutant 28 (timestamp bit 44, out of reach) and the survivors argued
+  in the mutation records survive without a better test
 
 Weaknesses that pass today but are listed:
 
@@ -164,6 +177,13 @@ Weaknesses that pass today but are listed:
   from the top's mean), not within the 10 ps aimed at
 - one clock buffer pair of the slice's tree stage, time_in_leaf_1 and its
   feed, drives nothing since the global route stage moved its registers
+- the flow's budget procedures (`time_in_budget` in the slice,
+  `core_budgets_by_corner` at the top) set each port's -max delay from the
+  slow corner's reference register and then its -min delay from the fast
+  one, but OpenSTA keeps one reference pin for each port and clock edge, so
+  the flow's stages time setup at slow from the fast register too (seen on
+  a four-register test netlist with `time_in_budget`). Sign-off reads one
+  corner a session and is not affected.
 
 ## Building
 
