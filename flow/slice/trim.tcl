@@ -132,58 +132,64 @@ time_in_figures "buffers out (estimate)"
 # and then stayed at 214 violations (slice_route_12). As in the ECO stage,
 # every signal wire is removed and the whole slice is routed again on its
 # guides.
-proc routable {net} {
-  expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
-}
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.15
-dict for {name net} $rejoined {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Threshold changes keep every footprint and pin shape, so with no hold
+# buffer out the routed wires stay as they are.
+if {[llength $removed]} {
+  proc routable {net} {
+    expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
   }
-  grt::add_net_to_route $net
-}
-global_route -allow_congestion -verbose
-set rerouted 0
-foreach net [$block getNets] {
-  if {![routable $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} {
-    error "[$net getName] has no route guide for the full detailed route"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "wires removed for the full detailed route: $rerouted"
-for {set attempt 1} {[catch {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/trim_drc.rpt -droute_end_iter 40 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {$failed} { error "$message\n$log" }
-} message]} {incr attempt} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  if {$attempt > 3 || ![llength $pins]} {
-    error "detailed route failed: $message"
-  }
-  foreach {- pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "detailed route failed on $pin, whose cell is not found" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [routable $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_global_routing_layer_adjustment M2-M6 0.15
+  dict for {name net} $rejoined {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    puts "trim route stopped at $pin: wires removed from the nets of its cell"
+    grt::add_net_to_route $net
   }
-}
-set source [open $reports/trim_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $source]]
-close $source
-puts "router violations after the trim: $violations"
-if {$violations} {
-  error "the trim's route left $violations violations"
+  global_route -allow_congestion -verbose
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![routable $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+      error "[$net getName] has no route guide for the full detailed route"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "wires removed for the full detailed route: $rerouted"
+  for {set attempt 1} {[catch {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/trim_drc.rpt -droute_end_iter 40 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} { error "$message\n$log" }
+  } message]} {incr attempt} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {$attempt > 3 || ![llength $pins]} {
+      error "detailed route failed: $message"
+    }
+    foreach {- pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "detailed route failed on $pin, whose cell is not found" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [routable $net] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "trim route stopped at $pin: wires removed from the nets of its cell"
+    }
+  }
+  set source [open $reports/trim_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $source]]
+  close $source
+  puts "router violations after the trim: $violations"
+  if {$violations} {
+    error "the trim's route left $violations violations"
+  }
+} else {
+  puts "no hold buffer removed: the route is kept"
 }
 global_connect
 save_stage build/wpf_slice/trimmed.odb
