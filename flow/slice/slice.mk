@@ -183,10 +183,11 @@ $(SLICE_BUILD)/reports/macro_clocks.rpt: $(foreach corner,slow typical fast,$(SL
 # off runs again in the next make. The run itself succeeds on any verdict,
 # so that the top's sign-off still follows it, and slice-signoff judges it.
 SLICE_SIGNED_OFF := $(SLICE_BUILD)/signed_off
+SLICE_SIGNOFF_THREADS := 3
 
 $(SLICE_SIGNED_OFF): $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v $(SLICE_SIGNOFF_STAMP)
 	@rm -f $@
-	-signoff run signoff/wpf_slice.toml --record --out build/signoff/wpf_slice -j $(SLICE_THREADS) \
+	-signoff run signoff/wpf_slice.toml --record --out build/signoff/wpf_slice -j $(SLICE_SIGNOFF_THREADS) \
 	  > $(SLICE_BUILD)/logs/signoff.log 2>&1
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
 	@if $(call signoff_passed,$(SLICE_BUILD)/logs/signoff.log); then tail -n 1 $(SLICE_BUILD)/logs/signoff.log > $@; fi

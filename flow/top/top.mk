@@ -4,10 +4,10 @@ export FLOW_HOME
 TOP_BUILD := build/wpf_top
 TOP_SIGNATURES := $(TOP_BUILD)/signatures
 TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
-# Fixed, so that placement and routing repeat from run to run. Eight, since
-# the top's build waits on the slice's and nothing else runs beside it but
-# a sign-off.
-TOP_THREADS := 8
+# Fixed, so that placement and routing repeat from run to run. Twelve,
+# since the top's build waits on the slice's and only the slice's sign-off,
+# at three, runs beside it.
+TOP_THREADS := 12
 
 # SLICE VIEWS
 # The top is built on the views of the routed slice. Views written from the
