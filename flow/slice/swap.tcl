@@ -111,10 +111,89 @@ foreach end [time_in_endpoints] {
     [$inst getName] $old ${base}_SL $setup $new_setup $hold_func $new_func $hold_shift $new_shift \
     [expr {$kept ? "kept" : "undone"}]]
 }
-close $table
 puts "registers swapped to super-low threshold: [llength $swapped]"
 foreach name $swapped { puts "  $name" }
 
+# HOLD BY SLOWER FLAVOURS
+# The trim's route can leave a time_in path short of hold at fast: in run
+# slice_route_13 the ECO's route left -5.2 ps and the trim's estimate
+# -11.2 ps. The cells of such a path drive it alone, so each moves to the
+# next slower flavour (SLVT to LVT to RVT), nearest the register first,
+# until hold at fast reaches its target. A step that would take setup at
+# slow below the margin is undone, and the path is left there.
+set hold_target 2.0
+set slower {SL L L R}
+set slowed 0
+foreach end [time_in_endpoints] {
+  set pin [get_pins $end]
+  set hold [time_in_slack $pin fast min]
+  if {$hold >= $hold_target} continue
+  set first_hold $hold
+  set first_setup [time_in_slack $pin slow max]
+  set steps 0
+  set stopped 0
+  foreach inst [lreverse [time_in_path_cells $end]] {
+    while {$hold < $hold_target} {
+      set old [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)_(SL|L)$} $old -> base flavour]} break
+      $inst swapMaster [[ord::get_db] findMaster ${base}_[dict get $slower $flavour]]
+      set setup [time_in_slack $pin slow max]
+      if {$setup < $setup_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        set stopped 1
+        break
+      }
+      set hold [time_in_slack $pin fast min]
+      incr steps
+      incr slowed
+    }
+    if {$stopped || $hold >= $hold_target} break
+  }
+  puts $table [format "%s hold %.1f -> %.1f setup %.1f -> %.1f, %d flavour steps slower%s" \
+    $end $first_hold $hold $first_setup [time_in_slack $pin slow max] $steps \
+    [expr {$stopped ? ", stopped at the setup margin" : ""}]]
+}
+puts "time_in cells slowed for hold: $slowed"
+
+# SLEW BY FASTER DRIVERS
+# The ECO's full route of slice_route_13 left 18 pins of the prior queues'
+# select nets (fanout 40 to 65 on LVT BUFx5 and BUFx6f) up to 331.9 ps
+# against the 320 ps limit, and no later stage repairs slew. The driver of
+# a net of eight or more loads with a pin within 10 ps of the limit moves
+# to SLVT, which drives harder on the same footprint and wires.
+proc slew_nets {limit} {
+  set nets {}
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] < 8} continue
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $limit} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return $nets
+}
+set faster 0
+foreach name [slew_nets 310] {
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == output"] {
+    set driver [[sta::sta_to_db_pin $pin] getInst]
+  }
+  if {$driver eq ""} continue
+  set old [[$driver getMaster] getName]
+  if {[string match TIE* $old] || ![regexp {^(.*_ASAP7_75t)_(L|R)$} $old -> base]} continue
+  $driver swapMaster [[ord::get_db] findMaster ${base}_SL]
+  puts $table [format "%s %s -> %s_SL for the slew of %s" [$driver getName] $old $base $name]
+  incr faster
+}
+puts "net drivers moved to SLVT for slew: $faster, slew violations now [sta::max_slew_violation_count]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+close $table
 save_stage build/wpf_slice/swapped.odb
 time_in_window $reports/swap_time_in_window.rpt
 report_stage swap
