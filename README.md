@@ -22,7 +22,9 @@ port served (commit de05fa9). scan_en is timed in shift mode from commit
 0194e99 on, and the flow gained a clock buffer at the slice's clk pin and
 more hold margin into the slices (commit c93f813). Every layout figure below
 comes from the design before those changes, and no layout of the changed
-design is signed off yet. Bench, coverage and mutant figures marked
+design is signed off yet. Run slice_route_13 builds the slice of the
+changed design (its record covers the stages run so far); the top has not
+been built on it. Bench, coverage and mutant figures marked
 mutants_3 come from the changed RTL at commit 81fb2e0.
 
 The slice is signed off: `make slice-signoff` gives SIGNOFF PASS for
