@@ -185,8 +185,11 @@ if {[llength $removed]} {
   set violations [regexp -all -line {^violation type:} [read $source]]
   close $source
   puts "router violations after the trim: $violations"
+  # The route takes over an hour, so a database with violations is kept
+  # for the diagnosis and a scripted repair before the stage fails.
   if {$violations} {
-    error "the trim's route left $violations violations"
+    save_stage build/wpf_slice/trim_violations.odb
+    error "the trim's route left $violations violations, see $reports/trim_drc.rpt"
   }
 } else {
   puts "no hold buffer removed: the route is kept"
