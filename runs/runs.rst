@@ -464,3 +464,12 @@ Runs
      - 0 router violations after the route
      - as top_route_16
 
+   * - slice_route_13
+     - wpf_slice
+     - synthesis of the changed RTL (commit de05fa9) to the trim stage, with the clk pin buffer; the trim's full route left 1 short and the stage failed; no views, not signed off
+     - -53.7 (after the ECO's route, slow)
+     - -224.2
+     - -5.2 (after the ECO's route, fast)
+     - 0
+     - 0 after the route and after the ECO; 1 short after the trim's route
+     - 12,204 um2, 62% utilization after the ECO

@@ -1,13 +1,13 @@
-slice_route_13: the slice on the changed RTL, with a clock buffer at its clk pin
-===============================================================================
+slice_route_13: the slice on the changed RTL, stopped in the trim stage
+=======================================================================
 
 The slice was built in the main build folder from synthesis to its views at
 8 threads on the RTL of commit de05fa9 (held log credits rotate after the
 last port served) with the shift constraints of commit 0194e99 (scan_en
 timed) and the clock tree stage of commits c93f813 and fde16d5 (one BUFx12
-at the clk pin). The trim stage of commit 30f43a1 followed, and the swap
-stage of commit 06e7d6e is next. The record is written while the trim's
-route runs; the slice has no views and no sign-off yet.
+at the clk pin). The trim stage of commit 30f43a1 followed and failed: its
+full route left one short. The slice has no views and no sign-off, and
+the top was not built on it.
 
 Changes
 -------
@@ -63,9 +63,9 @@ Stages
    * - trim
      - 12 time_in hold buffers out; estimate before the route setup
        -8.5 ps, hold -11.2 ps; full route (47,679 wires): 40,595, 13,236,
-       13,487, 2,488 and 831 violations in the first five iterations, 1
-       left at the twelfth
-     - over 95 minutes so far
+       13,487, 2,488 and 831 violations in the first five iterations, and
+       1 left when the router ended after its twelfth; the stage failed
+     - 104 minutes (the route 89)
 
 The ECO's full route took the time_in paths from -21.5 ps (before the
 ECO) through +9.2 ps (the ECO's estimate on the route stage's wires) to
@@ -78,3 +78,25 @@ wires without routing.
 The ECO and the trim each route the whole slice again, about 50 to 90
 minutes each at 8 threads on this machine, against 27 minutes for the
 ECO in release_1. The hour they take is now most of the slice's build.
+
+The trim's failure::
+
+    router violations after the trim: 1
+    Error: trim.tcl, 193 the trim's route left 1 violations
+
+    violation type: Short
+            srcs: net:net708 net:VDD
+            bbox = (137.6070, 27.2530) - (137.6100, 27.2870) on Layer M3
+
+The stage wrote no database, so the 89 minutes of route were lost with it.
+It now saves such a route as ``trim_violations.odb`` before it fails
+(commit 67beab0). A second run with the same inputs and threads would
+repeat the same route, so the next attempt needs a change that the short
+justifies: a repair of the one net on the saved database, or a trim that
+does not route the whole slice again.
+
+Not run: the swap stage of commit 06e7d6e (its hold and slew parts were
+tried in scratch sessions on the ECO's database: hold -5.2 to +3.1 ps and
+18 slew pins to 0), the final stage, views and sign-off of the slice, and
+the top's build on this slice. The clock pin buffer's effect on flat
+timing is therefore not yet measured.
