@@ -22,10 +22,11 @@ port served (commit de05fa9). scan_en is timed in shift mode from commit
 0194e99 on, and the flow gained a clock buffer at the slice's clk pin and
 more hold margin into the slices (commit c93f813). Every layout figure below
 comes from the design before those changes, and no layout of the changed
-design is signed off yet. Run slice_route_13 builds the slice of the
-changed design (its record covers the stages run so far); the top has not
-been built on it. Bench, coverage and mutant figures marked
-mutants_3 come from the changed RTL at commit 81fb2e0.
+design is signed off yet. Run slice_route_13 built the slice of the
+changed design through its ECO and stopped in the trim stage, whose full
+route left one short, so neither level of the changed design has views,
+GDS or a sign-off. Bench, coverage and mutant figures marked mutants_3
+come from the changed RTL at commit 81fb2e0.
 
 The slice is signed off: `make slice-signoff` gives SIGNOFF PASS for
 `wpf_slice` in run slice_route_12 after its swap stage (commit 63a45db).
@@ -105,6 +106,12 @@ commit. These changes followed:
   access meets an open clock gate, because the sign-off design check refuses
   a bench that binds into the design; case equality lets an unknown enable
   before the first reset pass the four-state check. No logic.
+- de05fa9: the output ports open only when the region resets have
+  released, because a core reset of exactly two low samples reopened
+  `tap_ready`, `trig_out` and `trace_valid` for one cycle with values from
+  before the reset (bench `reset_short` failed); held log credits go round
+  the ports, because under full log saturation every held credit of a
+  slice went to one port (bench `log_share` failed).
 
 Closed:
 
@@ -143,6 +150,24 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure and cause). Release
 1.0 carries its own figures for each (runs/release_1.rst).
+
+- the layout of the changed design: slice_route_13 stopped in the slice's
+  trim stage on one short after its full route (runs/slice_route_13.rst);
+  the swap stage's new hold and slew repairs, the slice's views and
+  sign-off, the top's build on them with the new hold margin into the
+  slices, and the top's sign-off are not run
+- the hand-off of one SDC for each mode and corner, with its new
+  reference check, has run only on a test netlist and on the slice's clock
+  tree database, not on a routed build
+- the static crossing entry of `hit_entry` in the top's sign-off
+  configuration still names the whole bus; naming only bits 3 and 7 waits
+  for a top netlist on which the crossing report can be shown before and
+  after
+- scan_en in shift mode is timed from the port to every SE pin and clock
+  gate at both levels; its figures exist only for the slice's scan stage
+  (setup +3,496.7 ps, hold +316.1 ps on placement parasitics), and whether
+  sign-off's crossing check takes scan_en into the reg_clk scan flops as a
+  crossing in shift mode is not yet seen
 
 - flat timing (top_route_14 on slice_route_12): hold at fast -2.3 ps on
   u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3. Four
