@@ -186,10 +186,32 @@ if {[llength $removed]} {
   close $source
   puts "router violations after the trim: $violations"
   # The route takes over an hour, so a database with violations is kept
-  # for the diagnosis and a scripted repair before the stage fails.
+  # before anything else. The signal nets named in the violations then lose
+  # their wires and are routed again around all others, which is not tried
+  # before, because such a route of many nets ran out of pin access points.
   if {$violations} {
     save_stage build/wpf_slice/trim_violations.odb
-    error "the trim's route left $violations violations, see $reports/trim_drc.rpt"
+    set source [open $reports/trim_drc.rpt]
+    set text [read $source]
+    close $source
+    set repaired {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![routable $net] || $name in $repaired} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend repaired $name
+    }
+    puts "nets routed again for the violations: [join $repaired { }]"
+    detailed_route -output_drc $reports/trim_repair_drc.rpt -droute_end_iter 40 -verbose 1
+    set source [open $reports/trim_repair_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $source]]
+    close $source
+    puts "router violations after the repair: $violations"
+    if {$violations} {
+      error "the trim's route left $violations violations, see $reports/trim_repair_drc.rpt"
+    }
   }
 } else {
   puts "no hold buffer removed: the route is kept"
