@@ -95,6 +95,13 @@ repeat the same route, so the next attempt needs a change that the short
 justifies: a repair of the one net on the saved database, or a trim that
 does not route the whole slice again.
 
+The trim was then run again with commit 6dea213, which saves such a route
+and routes the nets of its violations once more. The route repeated
+exactly (40,595 and 13,236 violations in the first two iterations, one
+short on net708 at the end), ``trim_violations.odb`` was saved in the
+build folder, and the repair route of net708 was still running when the
+session ended, so its outcome is not known.
+
 Not run: the swap stage of commit 06e7d6e (its hold and slew parts were
 tried in scratch sessions on the ECO's database: hold -5.2 to +3.1 ps and
 18 slew pins to 0), the final stage, views and sign-off of the slice, and
