@@ -1,5 +1,5 @@
 source flow/common/open.tcl
-read_db build/wpf_slice/swapped.odb
+read_db build/wpf_slice/leaves.odb
 
 # FILL
 # Fillers go in after the ECO's detailed route, which is saved first, and each

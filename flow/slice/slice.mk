@@ -47,6 +47,7 @@ SLICE_ROUTE_STAMP := $(call slice_stamp,route,flow/slice/route.tcl $(SLICE_CORNE
 SLICE_ECO_STAMP := $(call slice_stamp,eco,flow/slice/eco.tcl flow/slice/budget.tcl flow/slice/time_in.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
 SLICE_TRIM_STAMP := $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS))
 SLICE_SWAP_STAMP := $(call slice_stamp,swap,flow/slice/swap.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
+SLICE_LEAVES_STAMP := $(call slice_stamp,leaves,flow/slice/leaves.tcl flow/common/extract_session.tcl)
 SLICE_FINAL_STAMP := $(call slice_stamp,final,flow/slice/final.tcl flow/common/open.tcl)
 SLICE_GDS_STAMP := $(call slice_stamp,gds,$(KLAYOUT_TEMPLATE) $(SLICE_STREAM_SCRIPT),$(SLICE_GDS_FILES) $(SLICE_LEFS))
 SLICE_EXTRACT_STAMP := $(call slice_stamp,extract,flow/slice/extract.tcl flow/common/open.tcl)
@@ -138,7 +139,11 @@ $(SLICE_BUILD)/trimmed.odb: $(SLICE_BUILD)/eco.odb $(SLICE_TRIM_STAMP)
 $(SLICE_BUILD)/swapped.odb: $(SLICE_BUILD)/trimmed.odb $(SLICE_SWAP_STAMP)
 	$(call slice_stage,swap)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/swapped.odb $(SLICE_FINAL_STAMP)
+# Clock leaves moved to their registers, with only the changed nets routed.
+$(SLICE_BUILD)/leaves.odb: $(SLICE_BUILD)/swapped.odb $(SLICE_LEAVES_STAMP)
+	$(call slice_stage,leaves)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/leaves.odb $(SLICE_FINAL_STAMP)
 	$(call slice_stage,final)
 
 # The .lyt names its LEFs relative to the DEF's folder. Streamed with paths
@@ -192,7 +197,7 @@ $(SLICE_SIGNED_OFF): $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v $(SLICE_SIG
 	@tail -n 3 $(SLICE_BUILD)/logs/signoff.log
 	@if $(call signoff_passed,$(SLICE_BUILD)/logs/signoff.log); then tail -n 1 $(SLICE_BUILD)/logs/signoff.log > $@; fi
 
-.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-trim slice-swap slice-final slice-views slice-signoff
+.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-trim slice-swap slice-leaves slice-final slice-views slice-signoff
 slice-scan: $(SLICE_BUILD)/scan.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-groute: $(SLICE_BUILD)/groute.odb
@@ -200,6 +205,7 @@ slice-route: $(SLICE_BUILD)/route.odb
 slice-eco: $(SLICE_BUILD)/eco.odb
 slice-trim: $(SLICE_BUILD)/trimmed.odb
 slice-swap: $(SLICE_BUILD)/swapped.odb
+slice-leaves: $(SLICE_BUILD)/leaves.odb
 slice-final: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/route.png
 slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/wpf_slice_$(corner).lib) \
   $(SLICE_BUILD)/reports/macro_clocks.rpt
