@@ -473,3 +473,12 @@ Runs
      - 0
      - 0 after the route and after the ECO; 1 short after the trim's route
      - 12,204 um2, 62% utilization after the ECO
+   * - slice_route_13 (trim to sign-off)
+     - wpf_slice
+     - the trim's repair route of net708 on its saved route, the swap stage, the clock leaf stage (commit de442a4: 2 leaf buffers moved, 2 registers to another leaf, 6 clock nets routed again), views and sign-off: SIGNOFF PASS
+     - +4.7 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF); shift +2.9
+     - 0 (6 nets)
+     - 0 after the repair and after the leaf route; sign-off DRC pass
+     - 8,401 um2 cells, 62% routed

@@ -1,19 +1,19 @@
 name,figure,value
 wpf_slice,bench_lane_burst_latency_cycles,14
 wpf_slice,bench_slice_events_per_cycle,3.258
-wpf_slice,bench_trigger_latency_cycles,10
-wpf_slice,cell_area_um2,8353.13
+wpf_slice,bench_trigger_latency_cycles,40
+wpf_slice,cell_area_um2,8401.39
 wpf_slice,core_area_um2,19712.2
 wpf_slice,die_area_um2,20943.9
 wpf_slice,excepted_endpoints,0
-wpf_slice,exceptions,4
-wpf_slice,hold_slack_ns,0.001337
+wpf_slice,exceptions,3
+wpf_slice,hold_slack_ns,0.001941
 wpf_slice,period_ns,0.833
-wpf_slice,power_mw,32.2197
-wpf_slice,setup_slack_ns,0.001695
-wpf_slice,synth_cells,37562
-wpf_slice,timed_endpoints,51272
-wpf_slice,wire_length_um,585240
+wpf_slice,power_mw,32.2159
+wpf_slice,setup_slack_ns,0.004727
+wpf_slice,synth_cells,37548
+wpf_slice,timed_endpoints,63687
+wpf_slice,wire_length_um,590750
 wpf_top,bench_lane_burst_latency_cycles,14
 wpf_top,bench_slice_events_per_cycle,3.258
 wpf_top,bench_trigger_latency_cycles,10
