@@ -1619,6 +1619,6 @@ reason = "scan inputs are held by the tester outside shift, and reach only scan 
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.hit_entry"]
+from = ["u_slice*.hit_entry[3]", "u_slice*.hit_entry[7]"]
 to = ["u_sequencer.collected"]
 reason = "hit_entry[3] and hit_entry[7] of every slice are constant 0 with six watch entries, so their pins have no clock arc"
