@@ -16,62 +16,51 @@ under them with the tap pins along the south edge.
 
 ## Targets and results
 
-The RTL changed after the layout runs below: the output ports now open only
-after the region resets release, and held log credits rotate after the last
-port served (commit de05fa9). scan_en is timed in shift mode from commit
-0194e99 on, and the flow gained a clock buffer at the slice's clk pin and
-more hold margin into the slices (commit c93f813). Every layout figure below
-comes from the design before those changes, and no layout of the changed
-design is signed off yet. Run slice_route_13 built the slice of the
-changed design through its ECO and stopped in the trim stage, whose full
-route left one short, so neither level of the changed design has views,
-GDS or a sign-off. Bench, coverage and mutant figures marked mutants_3
-come from the changed RTL at commit 81fb2e0.
+The RTL changed after release 1.0: the output ports open only after the
+region resets release, and held log credits rotate after the last port
+served (commit de05fa9). scan_en is timed in shift mode from commit 0194e99
+on, the hand-off writes one SDC for each mode and corner (commit 390bc37),
+and `make signoff` fails unless both levels pass (commit 74b1f35).
 
-The slice is signed off: `make slice-signoff` gives SIGNOFF PASS for
-`wpf_slice` in run slice_route_12 after its swap stage (commit 63a45db).
-The top is not signed off: on those views, run top_route_14 (flow of
-commit 66482de) gives SIGNOFF OPEN for `wpf_top`, with 28 items passed and
-only the wells item of LVS open, which is a fault of the tool (below).
-Flat timing, an own check, misses hold at fast by 2.3 ps.
-Release 1.0 (tag `v1.0`) comes from run release_1:
-`make signoff` from an empty build folder on a clean checkout of commit
-72a8e8a, with `signoff run --release` beside it at both levels. Rows marked
-slice_route_12 come from the slice built on commit 9db9f23 with the route,
-ECO, time_in and trim stages of commit fd8a19d and the swap stage of
-commit 63a45db, signed off by `make slice-signoff` after the swap stage.
-Rows marked top_route_14 come from the top built in the main build folder
-from its floorplan with the flow of commit 66482de, which the committed
-flow matches again from commit c2be86b on, signed off by `signoff run
---record` on commit abd4042.
+The slice of the changed design is signed off: run slice_route_13 built it
+from synthesis with the flow of commit de442a4 (the trim stage's repair of
+its one short run from its saved route, then the swap stage and the new
+clock leaf stage), and `make slice-signoff` gives SIGNOFF PASS for
+`wpf_slice`, 28 items passed. Rows marked slice_route_13 come from that
+run. The top of the changed design (run top_route_18, on slice_route_13's
+views, flow of commit de442a4) was still in its build when these figures
+were written, so the top rows below come from the old design: run
+top_route_14 on slice_route_12 (flow of commit 66482de, signed off on
+commit abd4042). Release 1.0 (tag `v1.0`) comes from run release_1: `make
+signoff` from an empty build folder on a clean checkout of commit 72a8e8a.
+Bench, coverage and mutant figures marked mutants_3 come from the changed
+RTL at commit 81fb2e0.
 
-- slice (slice_route_12 after its swap stage): SIGNOFF PASS, 28 items
-  passed. Setup +1.7 ps at SS and hold +1.3 ps at FF, both on time_in
-  paths, are thin margins.
-- top (top_route_14): SIGNOFF OPEN, 28 items passed; open is the wells
-  item alone, a tool row for which `make check-wells` stands in.
+- slice (slice_route_13): SIGNOFF PASS, 28 items passed. Setup +4.7 ps at
+  SS and hold +1.9 ps at FF, both on time_in paths, are thin margins.
+- top (top_route_14, old design): SIGNOFF OPEN, 28 items passed; open is
+  the wells item alone, a tool row for which `make check-wells` stands in.
 - `signoff run --release`, which allows nothing open, failed at both levels
   in release_1.
-- every own check ran on top_route_14 (record of own checks): all pass but
-  flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, release_1 |
+| slice throughput, random pages, 10% marked | at least 2.9 events/cycle | 3.26 | bench `workload`, slice_route_13 sign-off |
 | tap to trigger, no bank contention | at most 10 cycles | missed: 40 cycles for four write hits a cycle over 12 cycles or more; single events 8, one cycle of four marked events 9 or 10 | bench `latency`, mutants_3 |
 | marked burst latency | reported only | 14 cycles | bench `latency`, mutants_3 |
 | mutants killed | sign-off limit | slice 93.3% (control 85%), top 96.7% (control 90%) | mutants_3 |
 | line and branch coverage | 90% | top 99.4% lines, 98.4% branches | mutants_3 |
-| slice cells | about 25,000 | 37,562 synthesized (6 watch entries), 46,528 placed | slice_route_12 |
-| slice utilization | 53% | 52.0% placed (the placement stage is unchanged since slice_eco_3), 61.7% routed (8,353 um2 of cells) | slice_route_12 |
-| slice die area | at most 21,000 um2 | 20,944 um2 | release_1 |
-| slice setup, SS | met | +1.7 ps (-0.6 ps before the swap stage, -16.8 ps before the trim stage, +10.5 ps in release_1) | slice_route_12 |
-| slice hold, FF | met | +1.3 ps, time_in included; shift +2.2 ps (-19.9 ps on 44 time_in endpoints in release_1) | slice_route_12 |
-| slice slew and clock pin slew | Liberty, 60 ps on clocks | pass | slice_route_12 |
-| slice routing, DRC, LVS, structure | clean | pass | slice_route_12 |
-| slice port skew | 41.65 ps | 37.3 ps (41.9 ps before the trim stage) | slice_route_12 |
-| slice power | estimate | 32.2 mW | slice_route_12 |
-| slice static IR drop | 0.5% | 0.439% VDD, 0.458% VSS (0.33% and 0.29% in release_1) | slice_route_12 |
+| slice cells | about 25,000 | 37,548 synthesized (6 watch entries) | slice_route_13 |
+| slice utilization | 53% | 52% placed, 62% routed (8,401 um2 of cells) | slice_route_13 |
+| slice die area | at most 21,000 um2 | 20,944 um2 | slice_route_13 |
+| slice setup, SS | met | +4.7 ps (time_in[47]) | slice_route_13 |
+| slice hold, FF | met | +1.9 ps func (time_in[20]), +2.9 ps shift | slice_route_13 |
+| slice scan_en in shift | met | setup +3,249 ps at SS (clock gate SE pin) | slice_route_13 |
+| slice slew and clock pin slew | Liberty, 60 ps on clocks | pass: worst slew 304 ps against 320 ps at SS, register clock pins 52.2 ps at TT (101.0 ps before the clock leaf stage) | slice_route_13 |
+| slice routing, DRC, LVS, structure | clean | pass | slice_route_13 |
+| slice port skew | 41.65 ps | 36.4 ps at SS | slice_route_13 |
+| slice power | estimate | 32.2 mW | slice_route_13 |
+| slice static IR drop | 0.5% | 0.279% VDD, 0.291% VSS | slice_route_13 |
 | top setup, SS | met | +4.9 ps (+3.8 ps in top_route_12) | top_route_14 |
 | top hold, func and shift | met | +6.7 ps func, +2.4 ps shift at FF | top_route_14 |
 | top slew | Liberty | 0 pins over, worst 319 ps against 320 ps (1 pin over in top_route_12) | top_route_14 |
@@ -122,17 +111,13 @@ Closed:
   (clean_1, and release_1 for release 1.0), the top with the routed slice
   GDS in its four places, and scripted ECO stages on the routed slice and
   the routed top
-- at the slice: hold in both modes with time_in included, shift hold,
-  slew and capacitance, DRC, LVS, routing, equivalence, crossings, clock pin
-  slew, the gate-level bench, IR drop and the die-area goal pass
-  (slice_route_12), and so does port skew after the trim stage. The time_in
-  hold misses of every earlier build (-19.9 ps in release_1) came from the
-  derates on two clock paths that share only the clock port, and from RVT
-  hold buffers, which cost 1.8 times their hold in setup; slice_route_12
-  puts every time_in path in SLVT with SLVT hold buffers
-- the slice signs off: SIGNOFF PASS (slice_route_12 after its swap stage,
-  which moved three time_in capture registers to SLVT on the routed
-  database without a route, taking setup from -0.6 to +1.7 ps)
+- the slice of the changed design signs off: SIGNOFF PASS
+  (slice_route_13), with hold in both modes, time_in included, scan_en
+  timed in shift, slew, clock pin slew, port skew, DRC, LVS, routing,
+  equivalence, crossings, the gate-level bench, IR drop and the die-area
+  goal. The time_in paths are in SLVT with SLVT hold buffers, the trim,
+  swap and clock leaf stages work on the routed slice, and the slice's
+  scan shift simulation passes on its final netlist (both chains)
 - at the top, on the signed-off slice (top_route_14): every sign-off item
   but the wells tool row passes, among them setup and hold in both modes,
   slew (after the ECO's repeaters on nets within 30 ps of the limit), port
@@ -151,21 +136,18 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause). Release
 1.0 carries its own figures for each (runs/release_1.rst).
 
-- the layout of the changed design: slice_route_13 stopped in the slice's
-  trim stage on one short after its full route (runs/slice_route_13.rst);
-  the swap stage's new hold and slew repairs, the slice's views and
-  sign-off, the top's build on them with the new hold margin into the
-  slices, and the top's sign-off are not run
+- the top of the changed design: its build (top_route_18) on the signed-off
+  slice of slice_route_13, its sign-off and the own checks that read it
+  were not finished when this was written
 - the hand-off of one SDC for each mode and corner, with its new
   reference check, has run only on a test netlist and on the slice's clock
   tree database, not on a routed build
 - the static crossing entry of `hit_entry` in the top's sign-off
-  configuration still names the whole bus; naming only bits 3 and 7 waits
-  for a top netlist on which the crossing report can be shown before and
-  after
+  configuration names only bits 3 and 7 of each slice from commit fef55c8;
+  its crossing report before and after on a top netlist is not yet shown
 - scan_en in shift mode is timed from the port to every SE pin and clock
-  gate at both levels; its figures exist only for the slice's scan stage
-  (setup +3,496.7 ps, hold +316.1 ps on placement parasitics), and whether
+  gate at both levels; the slice's sign-off reads setup +3,249 ps at SS
+  (slice_route_13), the top's figures wait for top_route_18, and whether
   sign-off's crossing check takes scan_en into the reg_clk scan flops as a
   crossing in shift mode is not yet seen
 
@@ -197,8 +179,8 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
 
 Weaknesses that pass today but are listed:
 
-- thin margins: slice setup +1.7 ps at SS and hold +1.3 ps at FF on
-  time_in paths (slice_route_12), the top's worst slew pin 319 ps against
+- thin margins: slice setup +4.7 ps at SS and hold +1.9 ps at FF on
+  time_in paths (slice_route_13), the top's worst slew pin 319 ps against
   320 ps (top_route_14)
 - the slices' clock levels lie 21 ps apart at slow (+14.6 to +35.7 ps
   from the top's mean), not within the 10 ps aimed at
