@@ -1582,24 +1582,27 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # CROSSINGS
+# The reset entries hold in shift mode too, since scan_en is timed there
+# and no longer held at 1: with scan_en low between shifts, each reset
+# reaches its synchronizer as in the main mode.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.u_sync.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset enters its two-flop synchronizer at the top"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_regport.u_reg_reset_sync.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register port reset enters its two-flop synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_regport.u_reg_reset_sync.q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the synchronized register port reset also clears the core side of the handshake"
 
 [[crossing]]
