@@ -482,3 +482,12 @@ Runs
      - 0 (6 nets)
      - 0 after the repair and after the leaf route; sign-off DRC pass
      - 8,401 um2 cells, 62% routed
+   * - top_route_18
+     - wpf_top
+     - floorplan to GDS on the views of slice_route_13 after its clock leaf stage (flow of de442a4, 12 threads); sign-off: setup at SS and crossings (reset entries func only) fail, wells tool row open
+     - -18.6 (sign-off, SS)
+     - -52.1
+     - +5.2 (sign-off, FF, both modes); flat at fast +2.9
+     - 46 (global route)
+     - 0 router violations after the route and after the ECO; sign-off DRC pass
+     - 88,943 um2 with the slices, 66% of the core

@@ -8,9 +8,9 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top after detailed route and ECO (run top_route_14)](runs/top_route_14_small.png)
+![wpf_top after detailed route and ECO (run top_route_18)](runs/top_route_18_small.png)
 
-The picture shows `wpf_top` after its ECO stage in run top_route_14: the
+The picture shows `wpf_top` after its ECO stage in run top_route_18: the
 four slices in the arms, the spine between the pairs, and the south band
 under them with the tap pins along the south edge.
 
@@ -26,20 +26,26 @@ The slice of the changed design is signed off: run slice_route_13 built it
 from synthesis with the flow of commit de442a4 (the trim stage's repair of
 its one short run from its saved route, then the swap stage and the new
 clock leaf stage), and `make slice-signoff` gives SIGNOFF PASS for
-`wpf_slice`, 28 items passed. Rows marked slice_route_13 come from that
-run. The top of the changed design (run top_route_18, on slice_route_13's
-views, flow of commit de442a4) was still in its build when these figures
-were written, so the top rows below come from the old design: run
-top_route_14 on slice_route_12 (flow of commit 66482de, signed off on
-commit abd4042). Release 1.0 (tag `v1.0`) comes from run release_1: `make
-signoff` from an empty build folder on a clean checkout of commit 72a8e8a.
-Bench, coverage and mutant figures marked mutants_3 come from the changed
-RTL at commit 81fb2e0.
+`wpf_slice`, 28 items passed. The top of the changed design is not signed
+off: run top_route_18 built it on slice_route_13's views with the flow of
+commit de442a4, and `signoff run --record` (configuration of commit
+fef55c8) fails for `wpf_top` on setup at SS (-18.6 ps on 6 endpoints)
+and on three reset crossings in shift mode, whose entries
+commit 06a5e9d extends to shift (the crossing check alone then passes on
+the same netlist). Rows marked slice_route_13 and top_route_18 come from
+those runs, own checks named with them from this build. Rows still marked
+top_route_14 come from the old design (run top_route_14 on
+slice_route_12), because top_route_18's sign-off had not reached those
+checks when this was written. Release 1.0 (tag
+`v1.0`) comes from run release_1: `make signoff` from an empty build
+folder on a clean checkout of commit 72a8e8a. Bench, coverage and mutant
+figures marked mutants_3 come from the changed RTL at commit 81fb2e0.
 
 - slice (slice_route_13): SIGNOFF PASS, 28 items passed. Setup +4.7 ps at
   SS and hold +1.9 ps at FF, both on time_in paths, are thin margins.
-- top (top_route_14, old design): SIGNOFF OPEN, 28 items passed; open is
-  the wells item alone, a tool row for which `make check-wells` stands in.
+- top (top_route_18): not signed off; failed so far: slack (setup at SS)
+  and crossings (mended in the configuration since); open: the wells tool
+  row, for which `make check-wells` stands in.
 - `signoff run --release`, which allows nothing open, failed at both levels
   in release_1.
 
@@ -61,23 +67,23 @@ RTL at commit 81fb2e0.
 | slice port skew | 41.65 ps | 36.4 ps at SS | slice_route_13 |
 | slice power | estimate | 32.2 mW | slice_route_13 |
 | slice static IR drop | 0.5% | 0.279% VDD, 0.291% VSS | slice_route_13 |
-| top setup, SS | met | +4.9 ps (+3.8 ps in top_route_12) | top_route_14 |
-| top hold, func and shift | met | +6.7 ps func, +2.4 ps shift at FF | top_route_14 |
-| top slew | Liberty | 0 pins over, worst 319 ps against 320 ps (1 pin over in top_route_12) | top_route_14 |
+| top setup, SS | met | missed: -18.6 ps on 6 of 16,538 endpoints, -52.1 ps in all (slice outputs into the merge and the band credit counters) | top_route_18 |
+| top hold, func and shift | met | +5.2 ps func, +5.2 ps shift at FF | top_route_18 |
+| top slew | Liberty | 0 pins over, worst 292 ps against 320 ps at SS | top_route_18 |
 | top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_14 |
-| top DRC | clean | pass | top_route_14 |
-| top LVS | clean | no short or open; the well item is a tool fault (1,040 again with signoff 1.6d), `make check-wells` passes (13,584 taps) | top_route_14 |
+| top DRC | clean | pass | top_route_18 |
+| top LVS | clean | no short or open; the well item is a tool fault (1,040 again), `make check-wells` passes (13,584 taps, 0 untapped n-wells) | top_route_18 |
 | top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 29.1 / 31.1 / 33.0 ps at SS / TT / FF against 41.65 ps (46.7 ps in top_route_12), clock pin slew 41.0 ps | top_route_14 |
 | top static IR drop | 2% | 1.755% VDD, 1.734% VSS | top_route_14 |
 | top power | estimate | 181.0 mW with the four slices | top_route_14 |
 | static IR drop, sum of levels | 2.5% per rail | 2.19% VDD, 2.19% VSS, pass | `make check-ir-sum`, top_route_14 on slice_route_12 |
-| flat timing, both levels and modes | met | hold at fast -2.3 ps in both modes on u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3; setup and hold meet at slow (setup +0.5 ps) | `make flat-timing`, top_route_14 on slice_route_12 |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +14.6, +35.7, +33.7, +14.5 ps at slow | `make check-clock-levels`, top_route_14 |
-| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_route_14 |
-| SLVT share | at most 32% of cells | 7.06% chip, 5.29% top | `make check-slvt`, top_route_14 on slice_route_12 |
-| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, top_route_14 |
-| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, top_route_14 |
-| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, top_route_14 |
+| flat timing, both levels and modes | met | missed: setup at slow -17.6 ps in func (u_slice2 log outputs); hold meets at both corners in both modes (+2.9 ps at fast), shift meets | `make flat-timing`, top_route_18 on slice_route_13 |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +25.0, +26.0, +28.7, +24.5 ps at slow, +0.6 to +3.0 ps at fast | `make check-clock-levels`, top_route_18 |
+| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_route_18 |
+| SLVT share | at most 32% of cells | 6.67% chip, 5.54% top, 6.86% slice | `make check-slvt`, top_route_18 on slice_route_13 |
+| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, top_route_18 |
+| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, top_route_18 |
+| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, top_route_18 on slice_route_13 |
 | four-state reset | no unknown control output | pass | `make xcheck` on the RTL, run again with top_route_14 |
 
 ## What is closed and what is open
@@ -118,13 +124,21 @@ Closed:
   goal. The time_in paths are in SLVT with SLVT hold buffers, the trim,
   swap and clock leaf stages work on the routed slice, and the slice's
   scan shift simulation passes on its final netlist (both chains)
-- at the top, on the signed-off slice (top_route_14): every sign-off item
-  but the wells tool row passes, among them setup and hold in both modes,
-  slew (after the ECO's repeaters on nets within 30 ps of the limit), port
-  skew (29.1 ps, after the late band leaves and their branch buffer moved
-  to SLVT; the two attempts before, a stronger leaf buffer and a feed from
-  one level higher, made it worse), the drop, DRC, LVS shorts and opens,
-  equivalence and the gate-level bench
+- at the top of the changed design (top_route_18): hold in both modes,
+  slew and capacitance, the drop's grid, DRC, LVS shorts and opens,
+  equivalence, structure, the bench, the gate-level bench, mutants and
+  coverage pass at sign-off; flat hold now meets at both corners in both
+  modes (the slice's clk pin buffer and 26 ps of hold uncertainty at the
+  slice clock pins in the top ECO's hold repair)
+- the crossing check of the top passes on top_route_18's netlist with the
+  configuration of commit 06a5e9d (reset entries in both modes, the
+  hit_entry entry naming bits 3 and 7 only), run alone
+- the hand-off of one SDC for each mode and corner ran on the routed build
+  of slice_route_13 and top_route_18, with every read-back passing
+- scan_en is timed in shift mode at both levels: setup +3,249 ps at SS in
+  the slice (slice_route_13) and +5,743 ps at the top (to the register
+  port's reg_clk registers, top_route_18); sign-off's crossing check takes
+  scan_en as 0 in shift and lists no crossing from it
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
   pin order, the scan-port proof, the four-state check and the top's
@@ -136,38 +150,24 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause). Release
 1.0 carries its own figures for each (runs/release_1.rst).
 
-- the top of the changed design: its build (top_route_18) on the signed-off
-  slice of slice_route_13, its sign-off and the own checks that read it
-  were not finished when this was written
-- the hand-off of one SDC for each mode and corner, with its new
-  reference check, has run only on a test netlist and on the slice's clock
-  tree database, not on a routed build
-- the static crossing entry of `hit_entry` in the top's sign-off
-  configuration names only bits 3 and 7 of each slice from commit fef55c8;
-  its crossing report before and after on a top netlist is not yet shown
-- scan_en in shift mode is timed from the port to every SE pin and clock
-  gate at both levels; the slice's sign-off reads setup +3,249 ps at SS
-  (slice_route_13), the top's figures wait for top_route_18, and whether
-  sign-off's crossing check takes scan_en into the reg_clk scan flops as a
-  crossing in shift mode is not yet seen
-
-- flat timing (top_route_14 on slice_route_12): hold at fast -2.3 ps on
-  u_slice1's cfg_wdata registers and -1.0 ps inside u_slice3. Four
-  attempts: the ECO's register port clock gates in SLVT (top_route_14,
-  which took the func setup miss of top_route_12 away); a buffer at each
-  slice clock pin added in the ECO with 18 ps more hold margin into the
-  slices (top_route_15: flat hold at fast +2.2 ps, but setup at slow
-  -14.9 ps, not kept); the same pin buffers in the clock tree stage
-  (top_route_16: the routed tree left 36 port register leaves more than
-  30 ps late, the latest 78.8 ps, so it was not kept), and again with the
-  feeds kept off the register tree's trunk (top_route_17: 24 leaves more
-  than 30 ps late, the latest 67.2 ps, stopped in the ECO). The pin
-  buffers fix the flat hold; placing them without moving the band's
-  clock leaves is the open step.
+- top setup at SS: -18.6 ps on 6 endpoints (top_route_18), slice outputs
+  into the merge and the band credit counters. The ECO's clock feeds put
+  the slices 25 ps after the top's mean at slow for flat hold, and the
+  ECO's full route then moved the merge's log_valid select tree after the
+  repair. A setup repair on the ECO's extracted wires without a route is
+  the next step. The same miss fails flat setup at slow in func (-17.6 ps)
+- the top's sign-off verdict of top_route_18 is FAIL; it also failed the
+  crossing check before the reset entries were extended to shift mode, and
+  no full sign-off has run with that configuration yet
+- the crossing breadth of the old `hit_entry` entry: on top_route_18's
+  netlist the bus entry and the bit entry take the same 32 crossings (bits
+  3 and 7 into the four sequencer stages), so no report shows the bus
+  entry covering another bit
 - the per-instance port slack after closure (item of the port budget),
-  which waits for flat timing to pass
+  which waits for flat timing to pass; in top_route_18 every port group
+  meets but u_slice2's log outputs at slow (-17.6 ps)
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
-  1,040 n-wells inside the slices as untapped, tried again in top_route_14);
+  1,040 n-wells inside the slices as untapped, tried again in top_route_18);
   `make check-wells` stands in
 - the latency requirement: without bank contention, bursts of marked
   events in one slice take up to 40 cycles against 10 (specification,
@@ -180,10 +180,11 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
 Weaknesses that pass today but are listed:
 
 - thin margins: slice setup +4.7 ps at SS and hold +1.9 ps at FF on
-  time_in paths (slice_route_13), the top's worst slew pin 319 ps against
-  320 ps (top_route_14)
-- the slices' clock levels lie 21 ps apart at slow (+14.6 to +35.7 ps
-  from the top's mean), not within the 10 ps aimed at
+  time_in paths (slice_route_13); top hold +5.2 ps at FF and flat hold
+  +2.9 ps at fast (top_route_18)
+- the slices' clock levels lie 25.0 to 28.7 ps after the top's mean at
+  slow (top_route_18), within the 41.7 ps window but late by design for
+  flat hold, which costs the slice outputs setup
 - one clock buffer pair of the slice's tree stage, time_in_leaf_1 and its
   feed, drives nothing since the global route stage moved its registers
 - the flow's budget procedures (`time_in_budget` in the slice,
