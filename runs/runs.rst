@@ -484,7 +484,7 @@ Runs
      - 8,401 um2 cells, 62% routed
    * - top_route_18
      - wpf_top
-     - floorplan to GDS on the views of slice_route_13 after its clock leaf stage (flow of de442a4, 12 threads); sign-off: setup at SS and crossings (reset entries func only) fail, wells tool row open
+     - floorplan to GDS on the views of slice_route_13 after its clock leaf stage (flow of de442a4, 12 threads); sign-off: SIGNOFF FAIL, 25 passed; setup at SS and crossings (reset entries func only) fail, wells tool row and latency goal open
      - -18.6 (sign-off, SS)
      - -52.1
      - +5.2 (sign-off, FF, both modes); flat at fast +2.9

@@ -16,17 +16,17 @@ wpf_slice,timed_endpoints,63687
 wpf_slice,wire_length_um,590750
 wpf_top,bench_lane_burst_latency_cycles,14
 wpf_top,bench_slice_events_per_cycle,3.258
-wpf_top,bench_trigger_latency_cycles,10
-wpf_top,cell_area_um2,4958.5
+wpf_top,bench_trigger_latency_cycles,40
+wpf_top,cell_area_um2,4995.44
 wpf_top,core_area_um2,134829
 wpf_top,die_area_um2,136421
-wpf_top,excepted_endpoints,352
-wpf_top,exceptions,18
-wpf_top,hold_slack_ns,0.002445
+wpf_top,excepted_endpoints,514
+wpf_top,exceptions,17
+wpf_top,hold_slack_ns,0.005206
 wpf_top,max_delays_ns,10.833
 wpf_top,period_ns,0.833
-wpf_top,power_mw,180.991
-wpf_top,setup_slack_ns,0.00485
-wpf_top,synth_cells,17898
-wpf_top,timed_endpoints,33712
-wpf_top,wire_length_um,1.20605e+06
+wpf_top,power_mw,181.765
+wpf_top,setup_slack_ns,-0.018609
+wpf_top,synth_cells,17841
+wpf_top,timed_endpoints,40443
+wpf_top,wire_length_um,1.21856e+06

@@ -99,9 +99,17 @@ configuration of commit fef55c8, before the reset entries were extended)::
       by 0.05208 ns in all
     PASS  drc          3 of 3 items passed
 
-The checks after DRC (clocks, constraints, exceptions, IR drop, routing,
-macros, levels, goals) were still running when this record was written,
-and the run's verdict is not yet known; two checks have failed already.
+The run took 96 minutes and ended::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL wpf_top (not signed off): 25 passed; failed: crossings,
+      slack; open: lvs, goals
+
+Port skew 28.4 ps at SS and 28.7 ps at FF (limit 41.65 ps), clock pin slew
+37.2 ps at TT, IR drop 1.720% VDD and 1.733% VSS (limit 2%), power 181.8 mW
+with the four slices, 0 router violations, 0 opens and shorts. The goals
+row (trigger latency, 40 cycles) and the wells row stay pending.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +152,8 @@ each level back in both modes at every corner (for example ``port delays
 with a reference register: 6158, naming another: 0`` for the top in func at
 fast), on a working tree with the record's changes not yet committed.
 
-Not run on this build: ``make check-ir-sum`` (it needs the top's IR
-result) and ``make xcheck``.
+``make check-ir-sum`` passes (2.00% VDD, 2.02% VSS against 2.5%). Not
+run on this build: ``make xcheck``, which reads the RTL only.
 
 Next step
 ---------

@@ -29,21 +29,19 @@ clock leaf stage), and `make slice-signoff` gives SIGNOFF PASS for
 `wpf_slice`, 28 items passed. The top of the changed design is not signed
 off: run top_route_18 built it on slice_route_13's views with the flow of
 commit de442a4, and `signoff run --record` (configuration of commit
-fef55c8) fails for `wpf_top` on setup at SS (-18.6 ps on 6 endpoints)
-and on three reset crossings in shift mode, whose entries
+fef55c8) gives SIGNOFF FAIL for `wpf_top` (25 passed) on setup at SS
+(-18.6 ps on 6 endpoints) and on three reset crossings in shift mode, whose entries
 commit 06a5e9d extends to shift (the crossing check alone then passes on
 the same netlist). Rows marked slice_route_13 and top_route_18 come from
-those runs, own checks named with them from this build. Rows still marked
-top_route_14 come from the old design (run top_route_14 on
-slice_route_12), because top_route_18's sign-off had not reached those
-checks when this was written. Release 1.0 (tag
+those runs, own checks named with them from this build. Rows still marked top_route_14 come from
+the old design (run top_route_14 on slice_route_12). Release 1.0 (tag
 `v1.0`) comes from run release_1: `make signoff` from an empty build
 folder on a clean checkout of commit 72a8e8a. Bench, coverage and mutant
 figures marked mutants_3 come from the changed RTL at commit 81fb2e0.
 
 - slice (slice_route_13): SIGNOFF PASS, 28 items passed. Setup +4.7 ps at
   SS and hold +1.9 ps at FF, both on time_in paths, are thin margins.
-- top (top_route_18): not signed off; failed so far: slack (setup at SS)
+- top (top_route_18): SIGNOFF FAIL, 25 passed; failed: slack (setup at SS)
   and crossings (mended in the configuration since); open: the wells tool
   row, for which `make check-wells` stands in.
 - `signoff run --release`, which allows nothing open, failed at both levels
@@ -70,13 +68,13 @@ figures marked mutants_3 come from the changed RTL at commit 81fb2e0.
 | top setup, SS | met | missed: -18.6 ps on 6 of 16,538 endpoints, -52.1 ps in all (slice outputs into the merge and the band credit counters) | top_route_18 |
 | top hold, func and shift | met | +5.2 ps func, +5.2 ps shift at FF | top_route_18 |
 | top slew | Liberty | 0 pins over, worst 292 ps against 320 ps at SS | top_route_18 |
-| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_14 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_18 |
 | top DRC | clean | pass | top_route_18 |
 | top LVS | clean | no short or open; the well item is a tool fault (1,040 again), `make check-wells` passes (13,584 taps, 0 untapped n-wells) | top_route_18 |
-| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 29.1 / 31.1 / 33.0 ps at SS / TT / FF against 41.65 ps (46.7 ps in top_route_12), clock pin slew 41.0 ps | top_route_14 |
-| top static IR drop | 2% | 1.755% VDD, 1.734% VSS | top_route_14 |
-| top power | estimate | 181.0 mW with the four slices | top_route_14 |
-| static IR drop, sum of levels | 2.5% per rail | 2.19% VDD, 2.19% VSS, pass | `make check-ir-sum`, top_route_14 on slice_route_12 |
+| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 28.4 / 28.7 ps at SS / FF against 41.65 ps, clock pin slew 37.2 ps | top_route_18 |
+| top static IR drop | 2% | 1.720% VDD, 1.733% VSS | top_route_18 |
+| top power | estimate | 181.8 mW with the four slices | top_route_18 |
+| static IR drop, sum of levels | 2.5% per rail | 2.00% VDD, 2.02% VSS, pass | `make check-ir-sum`, top_route_18 on slice_route_13 |
 | flat timing, both levels and modes | met | missed: setup at slow -17.6 ps in func (u_slice2 log outputs); hold meets at both corners in both modes (+2.9 ps at fast), shift meets | `make flat-timing`, top_route_18 on slice_route_13 |
 | slice insertion delay against the top | within 41.7 ps | pass: slices +25.0, +26.0, +28.7, +24.5 ps at slow, +0.6 to +3.0 ps at fast | `make check-clock-levels`, top_route_18 |
 | channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_route_18 |
