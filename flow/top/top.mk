@@ -71,7 +71,7 @@ define top_openroad
 endef
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-groute top-scan top-cts \
-  top-groute top-route top-eco top-final top-bumps FORCE
+  top-groute top-route top-eco top-swap top-final top-bumps FORCE
 
 top-views: $(TOP_VIEW_FILES)
 top-synth: $(TOP_BUILD)/synth.v
@@ -83,6 +83,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-swap: $(TOP_BUILD)/swapped.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 top-bumps: $(TOP_BUILD)/power_sources.toml
 
@@ -198,7 +199,15 @@ $(TOP_SIGNATURES)/eco.sig: $(TOP_BUILD)/route.odb $(TOP_CORNER_SCRIPTS) flow/top
 $(TOP_BUILD)/eco.odb: $(TOP_SIGNATURES)/eco.sig
 	$(call top_openroad,eco,SLICE_ODB=$(TOP_SLICE_FINAL_ODB) SLICE_NETLIST=$(TOP_SLICE_NETLIST))
 
-$(TOP_SIGNATURES)/final.sig: $(TOP_BUILD)/eco.odb $(TOP_CORNER_SCRIPTS) flow/top/final.tcl FORCE
+# Threshold swaps for setup on the ECO's routed wires, without a route
+$(TOP_SIGNATURES)/swap.sig: $(TOP_BUILD)/eco.odb $(TOP_CORNER_SCRIPTS) flow/top/swap.tcl flow/top/budget.tcl \
+    flow/common/extract_session.tcl FORCE
+	$(call top_signature,$(TOP_VIEW_FILES))
+
+$(TOP_BUILD)/swapped.odb: $(TOP_SIGNATURES)/swap.sig
+	$(call top_openroad,swap)
+
+$(TOP_SIGNATURES)/final.sig: $(TOP_BUILD)/swapped.odb $(TOP_CORNER_SCRIPTS) flow/top/final.tcl flow/top/budget.tcl FORCE
 	$(call top_signature,$(TOP_VIEW_FILES))
 
 $(TOP_BUILD)/final.odb: $(TOP_SIGNATURES)/final.sig
