@@ -491,3 +491,12 @@ Runs
      - 46 (global route)
      - 0 router violations after the route and after the ECO; sign-off DRC pass
      - 88,943 um2 with the slices, 66% of the core
+   * - top_swap_1
+     - wpf_top
+     - swap stage (9 cells to SLVT, no route), final and GDS on the ECO database of top_route_18 (commit 54aa7b5); sign-off: SIGNOFF OPEN, 27 passed; wells tool row and latency goal open
+     - +5.3 (sign-off, SS); flat +2.2 at slow
+     - 0
+     - +5.2 (sign-off, FF, both modes); flat at fast +2.9
+     - 46 (global route of top_route_18)
+     - no new routing; sign-off DRC pass
+     - 88,943 um2 with the slices, 66% of the core

@@ -25,8 +25,8 @@ wpf_top,exceptions,17
 wpf_top,hold_slack_ns,0.005206
 wpf_top,max_delays_ns,10.833
 wpf_top,period_ns,0.833
-wpf_top,power_mw,181.765
-wpf_top,setup_slack_ns,-0.018609
+wpf_top,power_mw,181.766
+wpf_top,setup_slack_ns,0.005296
 wpf_top,synth_cells,17841
 wpf_top,timed_endpoints,40443
 wpf_top,wire_length_um,1.21856e+06

@@ -71,7 +71,7 @@ define top_openroad
 endef
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-groute top-scan top-cts \
-  top-groute top-route top-eco top-swap top-final top-bumps FORCE
+  top-groute top-route top-eco top-swap top-final top-picture top-bumps FORCE
 
 top-views: $(TOP_VIEW_FILES)
 top-synth: $(TOP_BUILD)/synth.v
@@ -212,6 +212,12 @@ $(TOP_SIGNATURES)/final.sig: $(TOP_BUILD)/swapped.odb $(TOP_CORNER_SCRIPTS) flow
 
 $(TOP_BUILD)/final.odb: $(TOP_SIGNATURES)/final.sig
 	$(call top_openroad,final)
+
+# The routed layout as a picture for the run records
+top-picture: $(TOP_BUILD)/final.odb flow/slice/picture.tcl
+	@mkdir -p $(TOP_BUILD)/images $(TOP_BUILD)/logs
+	PICTURE_ODB=$(TOP_BUILD)/final.odb PICTURE_PNG=$(TOP_BUILD)/images/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/slice/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # STREAM
 # The slice comes in as its own GDS, and the macros inside it stay empty

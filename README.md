@@ -8,11 +8,11 @@ trigger. Four copies of one hardened slice (`wpf_slice`: eight 256x32 bitmap
 banks, a 64-record log FIFO on four 64x64 register files) sit around the top
 level (`wpf_top`) with 2,704 tap bits entering on the south edge.
 
-![wpf_top after detailed route and ECO (run top_route_18)](runs/top_route_18_small.png)
+![wpf_top after detailed route, ECO and swap stage (run top_swap_1)](runs/top_swap_1_small.png)
 
-The picture shows `wpf_top` after its ECO stage in run top_route_18: the
-four slices in the arms, the spine between the pairs, and the south band
-under them with the tap pins along the south edge.
+The picture shows the final `wpf_top` of run top_swap_1: the four slices in
+the arms, the spine between the pairs, and the south band under them with
+the tap pins along the south edge.
 
 ## Targets and results
 
@@ -27,23 +27,23 @@ from synthesis with the flow of commit de442a4 (the trim stage's repair of
 its one short run from its saved route, then the swap stage and the new
 clock leaf stage), and `make slice-signoff` gives SIGNOFF PASS for
 `wpf_slice`, 28 items passed. The top of the changed design is not signed
-off: run top_route_18 built it on slice_route_13's views with the flow of
-commit de442a4, and `signoff run --record` (configuration of commit
-fef55c8) gives SIGNOFF FAIL for `wpf_top` (25 passed) on setup at SS
-(-18.6 ps on 6 endpoints) and on three reset crossings in shift mode, whose entries
-commit 06a5e9d extends to shift (the crossing check alone then passes on
-the same netlist). Rows marked slice_route_13 and top_route_18 come from
-those runs, own checks named with them from this build. Rows still marked top_route_14 come from
-the old design (run top_route_14 on slice_route_12). Release 1.0 (tag
+off, with every item passing except two open rows. Run top_route_18 built
+it from its floorplan through the ECO on slice_route_13's views. Run
+top_swap_1 then added the swap stage of commit 54aa7b5 (9 cells to SLVT,
+no new routing), the final stage and the GDS. `make top-signoff` gives
+SIGNOFF OPEN for `wpf_top`, 27 passed, open only on the wells tool row and
+the latency goal. Rows marked slice_route_13 and top_swap_1 come from those
+runs, and the own checks named with them ran on this build (flow of commit
+54aa7b5). Release 1.0 (tag
 `v1.0`) comes from run release_1: `make signoff` from an empty build
 folder on a clean checkout of commit 72a8e8a. Bench, coverage and mutant
 figures marked mutants_3 come from the changed RTL at commit 81fb2e0.
 
 - slice (slice_route_13): SIGNOFF PASS, 28 items passed. Setup +4.7 ps at
   SS and hold +1.9 ps at FF, both on time_in paths, are thin margins.
-- top (top_route_18): SIGNOFF FAIL, 25 passed; failed: slack (setup at SS)
-  and crossings (mended in the configuration since); open: the wells tool
-  row, for which `make check-wells` stands in.
+- top (top_swap_1): SIGNOFF OPEN, 27 passed; open: the wells tool row,
+  for which `make check-wells` stands in, and the latency goal (40 cycles
+  against 10). Setup +5.3 ps at SS and hold +5.2 ps at FF.
 - `signoff run --release`, which allows nothing open, failed at both levels
   in release_1.
 
@@ -65,24 +65,24 @@ figures marked mutants_3 come from the changed RTL at commit 81fb2e0.
 | slice port skew | 41.65 ps | 36.4 ps at SS | slice_route_13 |
 | slice power | estimate | 32.2 mW | slice_route_13 |
 | slice static IR drop | 0.5% | 0.279% VDD, 0.291% VSS | slice_route_13 |
-| top setup, SS | met | missed: -18.6 ps on 6 of 16,538 endpoints, -52.1 ps in all (slice outputs into the merge and the band credit counters) | top_route_18 |
-| top hold, func and shift | met | +5.2 ps func, +5.2 ps shift at FF | top_route_18 |
-| top slew | Liberty | 0 pins over, worst 292 ps against 320 ps at SS | top_route_18 |
-| top routing | clean | pass, 0 router violations after the route and after the ECO's full route | top_route_18 |
-| top DRC | clean | pass | top_route_18 |
-| top LVS | clean | no short or open; the well item is a tool fault (1,040 again), `make check-wells` passes (13,584 taps, 0 untapped n-wells) | top_route_18 |
-| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 28.4 / 28.7 ps at SS / FF against 41.65 ps, clock pin slew 37.2 ps | top_route_18 |
-| top static IR drop | 2% | 1.720% VDD, 1.733% VSS | top_route_18 |
-| top power | estimate | 181.8 mW with the four slices | top_route_18 |
-| static IR drop, sum of levels | 2.5% per rail | 2.00% VDD, 2.02% VSS, pass | `make check-ir-sum`, top_route_18 on slice_route_13 |
-| flat timing, both levels and modes | met | missed: setup at slow -17.6 ps in func (u_slice2 log outputs); hold meets at both corners in both modes (+2.9 ps at fast), shift meets | `make flat-timing`, top_route_18 on slice_route_13 |
-| slice insertion delay against the top | within 41.7 ps | pass: slices +25.0, +26.0, +28.7, +24.5 ps at slow, +0.6 to +3.0 ps at fast | `make check-clock-levels`, top_route_18 |
-| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_route_18 |
-| SLVT share | at most 32% of cells | 6.67% chip, 5.54% top, 6.86% slice | `make check-slvt`, top_route_18 on slice_route_13 |
-| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, top_route_18 |
-| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, top_route_18 |
-| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, top_route_18 on slice_route_13 |
-| four-state reset | no unknown control output | pass | `make xcheck` on the RTL, run again with top_route_14 |
+| top setup, SS | met | +5.3 ps (a band credit counter) | top_swap_1 |
+| top hold, func and shift | met | +5.2 ps func, +5.2 ps shift at FF | top_swap_1 |
+| top slew | Liberty | 0 pins over, worst 292.1 ps against 320 ps at SS | top_swap_1 |
+| top routing | clean | pass, 0 router violations after the route and after the ECO's full route (top_route_18); the swap stage routes nothing | top_swap_1 |
+| top DRC | clean | pass | top_swap_1 |
+| top LVS | clean | no short or open; the well item is a tool fault (1,040 again), `make check-wells` passes (13,584 taps, 0 untapped n-wells) | top_swap_1 |
+| top clocks | sign-off window, 60 ps clock pin slew | pass: port skew 28.4 / 28.7 ps at SS / FF against 41.65 ps, clock pin slew 37.2 ps | top_swap_1 |
+| top static IR drop | 2% | 1.720% VDD, 1.733% VSS | top_swap_1 |
+| top power | estimate | 181.8 mW with the four slices | top_swap_1 |
+| static IR drop, sum of levels | 2.5% per rail | 2.00% VDD, 2.02% VSS, pass | `make check-ir-sum`, top_swap_1 on slice_route_13 |
+| flat timing, both levels and modes | met | pass: func setup +2.2 ps at slow (u_band2 credit counter), hold +2.9 ps at fast in both modes | `make flat-timing`, top_swap_1 on slice_route_13 |
+| slice insertion delay against the top | within 41.7 ps | pass: slices +25.0, +26.0, +28.7, +24.5 ps at slow | `make check-clock-levels`, top_swap_1 |
+| channels between slices | at most 12 um | pass, both gaps 4.080 um | `make check-channels`, top_swap_1 |
+| SLVT share | at most 32% of cells | 6.67% chip, 5.57% top, 6.86% slice | `make check-slvt`, top_swap_1 on slice_route_13 |
+| south-edge pin order | interface document | pass, 2,977 pins in order | `make pin-order`, top_swap_1 |
+| scan port false paths | proved | pass on both final netlists | `make check-scan-inputs`, top_swap_1 |
+| scan shift, all chains | every chain flushes | pass: the slice's two chains, then all eleven chains of the top with the slice netlist in place, no mismatch | `make scan-shift`, top_swap_1 on slice_route_13 |
+| four-state reset | no unknown control output | pass | `make xcheck` on the RTL, with top_swap_1 |
 
 ## What is closed and what is open
 
@@ -122,20 +122,22 @@ Closed:
   goal. The time_in paths are in SLVT with SLVT hold buffers, the trim,
   swap and clock leaf stages work on the routed slice, and the slice's
   scan shift simulation passes on its final netlist (both chains)
-- at the top of the changed design (top_route_18): hold in both modes,
-  slew and capacitance, the drop's grid, DRC, LVS shorts and opens,
-  equivalence, structure, the bench, the gate-level bench, mutants and
-  coverage pass at sign-off; flat hold now meets at both corners in both
-  modes (the slice's clk pin buffer and 26 ps of hold uncertainty at the
-  slice clock pins in the top ECO's hold repair)
-- the crossing check of the top passes on top_route_18's netlist with the
-  configuration of commit 06a5e9d (reset entries in both modes, the
-  hit_entry entry naming bits 3 and 7 only), run alone
+- at the top of the changed design (top_swap_1): setup and hold in both
+  modes at every corner, crossings (reset entries in both modes, the
+  hit_entry entry naming bits 3 and 7 only), clocks, slew and capacitance,
+  the drop and its grid, DRC, LVS shorts and opens, routing, equivalence,
+  structure, the bench, the gate-level bench, mutants and coverage pass at
+  sign-off. The swap stage took setup at SS from -18.6 ps after the ECO's
+  full route to +5.3 ps with no new routing
+- flat timing across both levels passes in both modes at both corners
+  (top_swap_1 on slice_route_13), and with it the per-instance port slack
+  after closure: every port group of the four instances meets flat setup
+  at slow and flat hold at fast (doc/handoff.rst, I/O budgets)
 - the hand-off of one SDC for each mode and corner ran on the routed build
-  of slice_route_13 and top_route_18, with every read-back passing
+  of slice_route_13 and top_swap_1, with every read-back passing
 - scan_en is timed in shift mode at both levels: setup +3,249 ps at SS in
   the slice (slice_route_13) and +5,743 ps at the top (to the register
-  port's reg_clk registers, top_route_18); sign-off's crossing check takes
+  port's reg_clk registers, top_swap_1); sign-off's crossing check takes
   scan_en as 0 in shift and lists no crossing from it
 - the clock relation between the levels (`make check-clock-levels`), the
   one rebudget of the slice constraint set (port_budget_1), channels, SLVT,
@@ -145,27 +147,21 @@ Closed:
 - release 1.0: hand-off views from release_1 with their read-back (`make
   handoff`) and the release notes
 
-Open (each stands in `signoff/pending` with its figure and cause). Release
-1.0 carries its own figures for each (runs/release_1.rst).
+Open. The two open sign-off items stand in `signoff/pending` with their
+figure and cause. Release 1.0 carries its own figures
+(runs/release_1.rst).
 
-- top setup at SS: -18.6 ps on 6 endpoints (top_route_18), slice outputs
-  into the merge and the band credit counters. The ECO's clock feeds put
-  the slices 25 ps after the top's mean at slow for flat hold, and the
-  ECO's full route then moved the merge's log_valid select tree after the
-  repair. A setup repair on the ECO's extracted wires without a route is
-  the next step. The same miss fails flat setup at slow in func (-17.6 ps)
-- the top's sign-off verdict of top_route_18 is FAIL; it also failed the
-  crossing check before the reset entries were extended to shift mode, and
-  no full sign-off has run with that configuration yet
+- the exit criterion's one clean build: slice_route_13 and top_swap_1
+  were built stage by stage in one build folder (the slice's trim repair
+  run from its saved route, the top's swap stage added after its ECO), and
+  no `make signoff` from an empty build folder has run on the flow of
+  commit 54aa7b5
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
   3 and 7 into the four sequencer stages), so no report shows the bus
   entry covering another bit
-- the per-instance port slack after closure (item of the port budget),
-  which waits for flat timing to pass; in top_route_18 every port group
-  meets but u_slice2's log outputs at slow (-17.6 ps)
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
-  1,040 n-wells inside the slices as untapped, tried again in top_route_18);
+  1,040 n-wells inside the slices as untapped, tried again in top_swap_1);
   `make check-wells` stands in
 - the latency requirement: without bank contention, bursts of marked
   events in one slice take up to 40 cycles against 10 (specification,
@@ -178,11 +174,18 @@ Open (each stands in `signoff/pending` with its figure and cause). Release
 Weaknesses that pass today but are listed:
 
 - thin margins: slice setup +4.7 ps at SS and hold +1.9 ps at FF on
-  time_in paths (slice_route_13); top hold +5.2 ps at FF and flat hold
-  +2.9 ps at fast (top_route_18)
-- the slices' clock levels lie 25.0 to 28.7 ps after the top's mean at
-  slow (top_route_18), within the 41.7 ps window but late by design for
-  flat hold, which costs the slice outputs setup
+  time_in paths (slice_route_13); top setup +5.3 ps at SS and hold
+  +5.2 ps at FF, flat setup +2.2 ps at slow and flat hold +2.9 ps at fast
+  (top_swap_1)
+- the slices' clock levels lie 24.5 to 28.7 ps after the top's mean at
+  slow (top_swap_1), within the 41.7 ps window but late by design for
+  flat hold, which costs the slice outputs setup. The swap stage buys that
+  setup back with SLVT cells on the slice-output paths
+- the final stage's own timing report reads its SPEF at both corners from
+  commit 54aa7b5 on. Before, it timed the in-session extraction, which on
+  top_swap_1's database gave the slow corner pin loads alone (-30.1 ps
+  against the +5.3 ps of sign-off), so final-stage figures in older run
+  records are not sign-off figures
 - one clock buffer pair of the slice's tree stage, time_in_leaf_1 and its
   feed, drives nothing since the global route stage moved its registers
 - the flow's budget procedures (`time_in_budget` in the slice,
