@@ -135,3 +135,9 @@ check-channels`` (4.080 um), ``make pin-order`` (2,977 pins),
 n-wells) and ``make xcheck`` pass. ``make scan-shift`` passes: the slice's
 two chains, then all eleven chains of the top with the slice netlist in
 place, 256 bits through each with no mismatch.
+
+``make -j2 handoff HANDOFF_RUN=top_swap_1``, with the build folders given
+as absolute paths, wrote 36 views in about 20 minutes and read each one
+back, both modes at every corner at both levels (for example ``port delays
+with a reference register: 6158, naming another: 0`` for the top in func
+at fast). Its manifest names commit 0a7f90b with a clean tree.
