@@ -183,7 +183,7 @@ run.
        wrapper's clock assertion in every bench run; the gates hung on row
        buffers skewed the free registers (setup -79.2 ps in slice_route_7,
        -59.5 ps in slice_route_8); slice setup and hold pass at sign-off in
-       slice_route_12 after its swap stage (+1.7 ps, +1.3 ps)
+       slice_route_13 (+4.7 ps, +1.9 ps)
    * - C2
      - One ICGx1 into a 25 fF macro clock pin rises in about 237 ps at TT
        against 60 ps, the tree leaves a one-sink net alone, and the
@@ -204,8 +204,8 @@ run.
      - The grid is worked where the drop gathers at each level, and each
        level's drop and the sum are reported at every run.
      - signoff ir at both levels and ``make check-ir-sum``; both pass in
-       slice_route_12 (0.439% VDD, 0.458% VSS) and top_route_14 (1.755%,
-       1.734%), and so does the sum (2.19% on each rail)
+       slice_route_13 (0.279% VDD, 0.291% VSS) and top_swap_1 (1.720%,
+       1.733%), and so does the sum (2.00% VDD, 2.02% VSS)
    * - C4
      - port_budget_1 set the ``time_in`` minimum input delay when the south
        slices saw the clock about 50 ps after the top. In top_route_6 they
@@ -219,10 +219,10 @@ run.
      - ``make check-clock-levels`` and ``make flat-timing`` after the top's
        ECO stage, slice hold at sign-off; the clock levels pass
        (top_route_7, and top_route_12 at both corners), and ``time_in``
-       hold passes at sign-off with the paths in SLVT (slice_route_12,
-       +1.3 ps at FF after its swap stage); on its views, top_route_14's
-       clock levels pass at +14.6 to +35.7 ps and flat timing misses hold
-       at fast by 2.3 ps (open)
+       hold passes at sign-off with the paths in SLVT (slice_route_13,
+       +1.9 ps at FF); on its views, top_swap_1's clock levels pass at
+       +24.5 to +28.7 ps at slow, and flat timing passes in both modes at
+       both corners (hold +2.9 ps at fast, setup +2.2 ps at slow)
    * - C5
      - The die of 144.72 um square (20,944 um2) lies under the 21,000 um2
        goal, and the next outline on the 2.16 um grid is 21,574 um2.

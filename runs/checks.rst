@@ -182,6 +182,42 @@ stage, which signs off), every own check ran after the top's sign-off:
      - pass, no unknown on tap_ready, trace_valid, trig_out, reg_ack or
        scan_out from reset to the end (RTL, run again this session)
 
+On top_swap_1 (the top after its swap stage, on the views of
+slice_route_13), every own check ran on the build, flat timing and the
+clock levels on the top's sign-off netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-ir-sum``
+     - pass, 1.9993% on VDD and 2.0240% on VSS (slice 0.2789% and 0.2914%,
+       top 1.7204% and 1.7326%)
+   * - ``check-clock-levels``
+     - pass, the slices 25.0, 26.0, 28.7 and 24.5 ps after the top's mean
+       of 530.1 ps at slow, and 1.9, 0.9, 3.0 and 0.6 ps after 334.3 ps at
+       fast
+   * - ``flat-timing``
+     - pass in both modes at both corners: func setup +2.2 ps at slow
+       (u_band2/credit_q[2][2]), hold +2.9 ps at fast in func and shift
+   * - ``check-slvt``
+     - pass, 6.67% over the chip, 5.57% in the top, 6.86% in the slice
+   * - ``check-channels``
+     - pass, both gaps 4.080 um
+   * - ``pin-order``
+     - pass, 2,977 pins in order
+   * - ``check-wells``
+     - pass, 13,584 taps, no n-well without one
+   * - ``check-scan-inputs``
+     - pass on the final netlists
+   * - ``scan-shift``
+     - pass: the slice's two chains, then all eleven chains of the top with
+       the slice netlist in place, 256 bits each, no mismatch
+   * - ``xcheck``
+     - pass, no unknown on tap_ready, trace_valid, trig_out, reg_ack or
+       scan_out from reset to the end (RTL)
+
 Seen to fail
 ------------
 
