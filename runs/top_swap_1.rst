@@ -119,6 +119,14 @@ n-wells inside the four slices and none of the slices' taps, with signoff
 1.6d, and stays a tool row. The latency goal (40 cycles) is a design miss
 of the requirement's two lanes and one trace, described in its pending row.
 
+The wells item was tried once more on this GDS after the machine's signoff
+1.6d was installed again, with ``signoff run signoff/wpf_top.toml --only
+lvs`` in a folder of its own (21 minutes). The item is unchanged::
+
+    OPEN  lvs          6 of 7 items passed, 1289 s
+            fail wells: 1040 n-wells reach no tap (fill every row): 280.098,207.93 um, ...
+            note: traced to their pins, and not checked inside: wpf_slice
+
 Own checks
 ----------
 

@@ -161,7 +161,8 @@ figure and cause. Release 1.0 carries its own figures
   3 and 7 into the four sequencer stages), so no report shows the bus
   entry covering another bit
 - the well item of the top's LVS: a tool fault (signoff 1.6d still counts
-  1,040 n-wells inside the slices as untapped, tried again in top_swap_1);
+  1,040 n-wells inside the slices as untapped, tried again in top_swap_1
+  and once more in a run of lvs alone on its GDS);
   `make check-wells` stands in
 - the latency requirement: without bank contention, bursts of marked
   events in one slice take up to 40 cycles against 10 (specification,
