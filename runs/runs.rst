@@ -500,3 +500,12 @@ Runs
      - 46 (global route of top_route_18)
      - no new routing; sign-off DRC pass
      - 88,943 um2 with the slices, 66% of the core
+   * - clean_2 (slice)
+     - wpf_slice
+     - ``make signoff`` from an empty build folder on a clean clone of c3e7d58, synthesis through the ECO, stopped in the trim stage at the session's end; every compared log line equals slice_route_13's
+     - -53.7 (ECO, slow, as slice_route_13)
+     - -224.2
+     - -5.2 (ECO, fast, as slice_route_13)
+     - 0
+     - 0 after the route and after the ECO
+     - as slice_route_13

@@ -154,8 +154,11 @@ figure and cause. Release 1.0 carries its own figures
 - the exit criterion's one clean build: slice_route_13 and top_swap_1
   were built stage by stage in one build folder (the slice's trim repair
   run from its saved route, the top's swap stage added after its ECO), and
-  no `make signoff` from an empty build folder has run on the flow of
-  commit 54aa7b5
+  a `make signoff` from an empty build folder on commit c3e7d58 (clean_2)
+  repeated slice_route_13 line for line through the slice's ECO and was
+  stopped in the trim stage at a session's end, so the slice's later
+  stages, the top, both sign-off runs and the own checks have not run from
+  an empty folder on the flow of commit 54aa7b5
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
   3 and 7 into the four sequencer stages), so no report shows the bus
