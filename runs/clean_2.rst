@@ -57,9 +57,10 @@ Stages
      - 104 minutes
      - log equal in every slack, violation and repair line
    * - trim
-     - stopped
-     - 
-     - 
+     - stopped at 05:12
+     - 39 minutes run
+     - estimates before the route and the first route iteration (40,595
+       violations) equal; stopped before the route's second iteration
 
 The ECO ended with the same figures as in slice_route_13::
 
