@@ -253,6 +253,16 @@ On the top GDS of top_route_1 the check passed (1,698 merged n-wells,
 reported 1,040 n-wells without tap. The same 1,040 wells, 260 in each
 slice, are the ones that touch no tap placed at the top level itself.
 
+The reader of route violation reports in the slice's repair rounds
+(``flow/slice/repair.tcl``), on the four reports of
+``tests/cases/route_report/`` (``make check-route-report-cases``, also in
+CI): a report of two violations gives its count, net names (escapes kept)
+and boxes, an empty one gives none, and a report whose violations and
+boxes do not pair up and a missing report fail::
+
+    case unpaired.rpt: as wanted
+    4 cases, 0 wrong
+
 Each check was run once on a bad input. Inputs under ``tests/cases/`` are
 committed, the others are made by the command shown.
 

@@ -36,6 +36,11 @@ check-wells:
 check-wells-cases:
 	tests/cases/wells/run.sh
 
+# The reader of route violation reports in the slice's repair rounds.
+.PHONY: check-route-report-cases
+check-route-report-cases:
+	tests/cases/route_report/run.sh
+
 # FLAT TIMING
 # One sta session for each corner and mode, since a session holds one corner.
 flat-timing:

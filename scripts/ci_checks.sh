@@ -30,6 +30,7 @@ function_group() {
   step "bench and mutants wpf_top" signoff_step signoff/wpf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_bench
   step "scan input proof cases" make check-scan-inputs-cases
   step "well check cases" make check-wells-cases
+  step "route report cases" make check-route-report-cases
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT, on 8 cores

@@ -22,6 +22,7 @@ foreach macro {fakeram7_256x32 fakeregfile_64x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
+source flow/slice/repair.tcl
 read_db build/wpf_slice/swapped.odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -259,13 +260,20 @@ if {[dict size $touched]} {
     grt::add_net_to_route $net
   }
   global_route -allow_congestion -verbose
+  file delete $reports/leaves_drc.rpt
   detailed_route -output_drc $reports/leaves_drc.rpt -droute_end_iter 40 -verbose 1
-  set source [open $reports/leaves_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $source]]
-  close $source
+  lassign [repair_read_report $reports/leaves_drc.rpt] violations
   puts "router violations after the leaf route: $violations"
+  # Violations left go through the rounds of repair (flow/slice/repair.tcl).
+  # What the rounds leave stays in the database and is counted here; sign-off's
+  # routing item fails on it.
   if {$violations} {
-    error "the leaf route left $violations violations, see $reports/leaves_drc.rpt"
+    set left [repair_route $reports/leaves_drc.rpt $reports/leaves_repair]
+    puts "router violations after the repair: $left"
+    if {$left} {
+      puts "MISS: the leaf route keeps $left router violations after the repair rounds,\
+        see the last $reports/leaves_repair_*.rpt"
+    }
   }
 }
 global_connect

@@ -1,44 +1,6 @@
-source flow/common/corners.tcl
-source flow/slice/plan.tcl
-source flow/slice/budget.tcl
-source flow/slice/time_in.tcl
-set sdc constraints/wpf_slice_func.sdc
-set ::clock_tree_built 1
+source flow/slice/trim_common.tcl
 read_db build/wpf_slice/eco.odb
-
 set block [ord::get_db_block]
-set eco_dir build/wpf_slice/eco
-set reports build/wpf_slice/reports
-file mkdir $eco_dir $reports
-set threads 8
-set_thread_count $threads
-
-proc extract {odb name} {
-  global eco_dir threads
-  set spef [file normalize $eco_dir/$name.spef]
-  file delete $spef
-  if {[catch {exec env EXTRACT_ODB=[file normalize $odb] EXTRACT_SPEF=$spef \
-      openroad -exit -no_init -threads $threads flow/common/extract_session.tcl \
-      > $eco_dir/extract_$name.log 2>@1} message] || ![file exists $spef]} {
-    error "extraction of $odb failed, see $eco_dir/extract_$name.log: $message"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc time_in_figures {label} {
-  set setup 1e30
-  set hold 1e30
-  foreach end [time_in_endpoints] {
-    set pin [get_pins $end]
-    set setup [expr {min($setup, [time_in_slack $pin slow max])}]
-    set hold [expr {min($hold, [time_in_slack $pin fast min])}]
-  }
-  puts [format "%s: time_in setup at slow %.1f ps, hold at fast %.1f ps; all paths: setup %.1f ps, hold %.1f ps" \
-    $label $setup $hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
-}
 
 # BEFORE
 extract build/wpf_slice/eco.odb trim_before
@@ -126,18 +88,13 @@ dict for {end -} $trimmed_ends {
 time_in_figures "buffers out (estimate)"
 
 # ROUTE
-# The joined nets get new guides. The route of those nets alone, around
-# the wires of all others, stopped four times on pins without an access
-# point (DRT-1231, SE pins of scan registers that the trim did not touch)
-# and then stayed at 214 violations (slice_route_12). As in the ECO stage,
-# every signal wire is removed and the whole slice is routed again on its
-# guides.
-# Threshold changes keep every footprint and pin shape, so with no hold
-# buffer out the routed wires stay as they are.
+# The joined nets get new guides, then every signal wire is removed and the
+# whole slice is routed again on its guides, as in the ECO stage: a route of
+# the joined nets alone, around the wires of all others, stops on pins
+# without an access point (DRT-1231). Threshold changes keep every
+# footprint and pin shape, so with no hold buffer out the routed wires stay
+# as they are.
 if {[llength $removed]} {
-  proc routable {net} {
-    expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
-  }
   set_routing_layers -signal M2-M6 -clock M4-M6
   set_global_routing_layer_adjustment M2-M6 0.15
   dict for {name net} $rejoined {
@@ -149,7 +106,7 @@ if {[llength $removed]} {
   global_route -allow_congestion -verbose
   set rerouted 0
   foreach net [$block getNets] {
-    if {![routable $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![repair_routable $net]} continue
     if {![llength [$net getGuides]]} {
       error "[$net getName] has no route guide for the full detailed route"
     }
@@ -159,70 +116,21 @@ if {[llength $removed]} {
     }
   }
   puts "wires removed for the full detailed route: $rerouted"
-  for {set attempt 1} {[catch {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/trim_drc.rpt -droute_end_iter 40 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {$failed} { error "$message\n$log" }
-  } message]} {incr attempt} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    if {$attempt > 3 || ![llength $pins]} {
-      error "detailed route failed: $message"
-    }
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "detailed route failed on $pin, whose cell is not found" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [routable $net] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "trim route stopped at $pin: wires removed from the nets of its cell"
-    }
-  }
-  set source [open $reports/trim_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $source]]
-  close $source
+  file delete $reports/trim_drc.rpt
+  repair_detailed_route $reports/trim_drc.rpt 40
+  lassign [repair_read_report $reports/trim_drc.rpt] violations
   puts "router violations after the trim: $violations"
-  # The route takes over an hour, so a database with violations is kept
-  # before anything else. The signal nets named in the violations then lose
-  # their wires and are routed again around all others, which is not tried
-  # before, because such a route of many nets ran out of pin access points.
-  if {$violations} {
-    save_stage build/wpf_slice/trim_violations.odb
-    set source [open $reports/trim_drc.rpt]
-    set text [read $source]
-    close $source
-    set repaired {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || ![routable $net] || $name in $repaired} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend repaired $name
-    }
-    puts "nets routed again for the violations: [join $repaired { }]"
-    detailed_route -output_drc $reports/trim_repair_drc.rpt -droute_end_iter 40 -verbose 1
-    set source [open $reports/trim_repair_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $source]]
-    close $source
-    puts "router violations after the repair: $violations"
-    if {$violations} {
-      error "the trim's route left $violations violations, see $reports/trim_repair_drc.rpt"
-    }
-  }
+  set route full
 } else {
   puts "no hold buffer removed: the route is kept"
+  set route kept
 }
-global_connect
-save_stage build/wpf_slice/trimmed.odb
 
-# AFTER
-extract build/wpf_slice/trimmed.odb trim_after
-read_sdc $sdc
-time_in_budget $sdc
-time_in_figures after
-time_in_window $reports/trim_time_in_window.rpt
-report_stage trim
+# The route takes over an hour, so it is saved as a stage of its own with
+# the report of its violations, and the repair stage (trim_repair.tcl)
+# starts from it in a session of its own. trim_route.txt tells that stage
+# whether this one routed.
+set status [open $reports/trim_route.txt w]
+puts $status $route
+close $status
+save_stage build/wpf_slice/trim_route.odb
