@@ -509,3 +509,12 @@ Runs
      - 0
      - 0 after the route and after the ECO
      - as slice_route_13
+   * - clean_3 (slice)
+     - wpf_slice
+     - ``make`` from an empty build folder on a new machine, synthesis through the ECO on the flow of 934b8b5, then the trim's route, stopped at the session's end; every compared figure equals slice_route_13's; the repair stage run on a copy of the ECO database with one written violation stopped twice on DRT-1231
+     - -53.7 (ECO, slow, as slice_route_13)
+     - -224.2
+     - -5.2 (ECO, fast, as slice_route_13)
+     - 0
+     - 0 after the route and after the ECO
+     - as slice_route_13

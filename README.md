@@ -151,14 +151,26 @@ Open. The two open sign-off items stand in `signoff/pending` with their
 figure and cause. Release 1.0 carries its own figures
 (runs/release_1.rst).
 
-- the exit criterion's one clean build: slice_route_13 and top_swap_1
-  were built stage by stage in one build folder (the slice's trim repair
-  run from its saved route, the top's swap stage added after its ECO), and
-  a `make signoff` from an empty build folder on commit c3e7d58 (clean_2)
-  repeated slice_route_13 line for line through the slice's ECO and was
-  stopped in the trim stage at a session's end, so the slice's later
-  stages, the top, both sign-off runs and the own checks have not run from
-  an empty folder on the flow of commit 54aa7b5
+- `make signoff` from a clean checkout, and with it the exit criterion's
+  one clean build. slice_route_13 and top_swap_1, whose figures
+  runs/signoff.csv and this page give, were built stage by stage in one
+  build folder (the slice's trim repair run from its saved route, the
+  top's swap stage added after its ECO). `make signoff` from a clean
+  checkout of commit 968e5db stopped with exit 2 in the slice's trim stage
+  on two machines: one router violation was left after the repair, and
+  neither level reached sign-off. From commit 934b8b5 the trim's route
+  and its repair are two stages, the repair goes in up to three widening
+  rounds, and a violation that the rounds leave goes on to sign-off's
+  routing item as a miss instead of stopping the flow. That flow has not
+  yet run through the trim: run clean_3
+  (`make` from an empty build folder on a new machine) repeated
+  slice_route_13 through the ECO and the trim's first route iterations
+  and was stopped at the session's end. The repair stage, run on a copy
+  of its ECO database with slice_route_13's one short written as the
+  report, stopped twice on scan-enable pins without an access point
+  (DRT-1231) that it had not touched; the stage allows four routes, so it
+  may fail there instead. The rest of the slice, the top, both sign-off
+  runs and the own checks have not run from an empty folder
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
   3 and 7 into the four sequencer stages), so no report shows the bus
