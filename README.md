@@ -158,18 +158,16 @@ figure and cause. Release 1.0 carries its own figures
   top's swap stage added after its ECO). `make signoff` from a clean
   checkout of commit 968e5db stopped with exit 2 in the slice's trim stage
   on two machines: one router violation was left after the repair, and
-  neither level reached sign-off. From commit 934b8b5 the trim's route
-  and its repair are two stages, the repair goes in up to three widening
-  rounds, and a violation that the rounds leave goes on to sign-off's
-  routing item as a miss instead of stopping the flow. That flow has not
-  yet run through the trim: run clean_3
-  (`make` from an empty build folder on a new machine) repeated
-  slice_route_13 through the ECO and the trim's first route iterations
-  and was stopped at the session's end. The repair stage, run on a copy
-  of its ECO database with slice_route_13's one short written as the
-  report, stopped twice on scan-enable pins without an access point
-  (DRT-1231) that it had not touched; the stage allows four routes, so it
-  may fail there instead. The rest of the slice, the top, both sign-off
+  neither level reached sign-off. The trim stage now repairs its route's
+  violations in up to three widening rounds in the route's own session,
+  and a violation that the rounds leave goes on to sign-off's routing item
+  as a miss instead of stopping the flow. Run clean_3 (`make` from an
+  empty build folder on a new machine) repeated slice_route_13 through the
+  ECO and the trim's first route iterations and was stopped at the
+  session's end; in it, repair routes started in a new session on a copy
+  of the ECO database stopped twice on scan-enable pins without an access
+  point (DRT-1231) that they had not touched, which is why the rounds stay
+  in the route's session. The rest of the slice, the top, both sign-off
   runs and the own checks have not run from an empty folder
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
