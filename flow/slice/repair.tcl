@@ -8,9 +8,11 @@
 #            move too;
 #   round 3: the same within 1.5 um.
 # Routing the named nets alone again in the same surroundings can give the
-# same wires, so the later rounds widen the set. A round that finds no
-# signal net to route ends the repair. The procedure returns the number of
-# violations left; what the caller does with a remainder is its own.
+# same wires, so the later rounds widen the set. repair_route runs the
+# rounds in its caller's session, and a round that finds no signal net to
+# route ends it; repair_route_in_sessions (at the end) runs each round in a
+# session of its own. Both return the number of violations left; what the
+# caller does with a remainder is its own.
 
 proc repair_routable {net} {
   expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
@@ -163,4 +165,60 @@ proc repair_route {report stem} {
     puts "repair round $round: $count violations left, see $current"
   }
   return $count
+}
+
+# The same rounds, each in an openroad session of its own
+# (flow/slice/repair_round.tcl), for a stage that has not read a database
+# yet. A round starts from the database with the fewest violations so far
+# and that database's report. A round that finds no signal net to route
+# goes on to the next, wider one. A round whose session fails (a route that
+# stops on pins without an access point more often than
+# repair_detailed_route allows, or any other error) is printed as a MISS
+# with its log, and the next round starts from the same database as it did.
+# Rounds write stem_N.rpt, and work_N.odb, .log and .result. Returns the
+# violations left and the database that holds them.
+proc repair_route_in_sessions {odb report stem work threads} {
+  set margins {0 0.5 1.5}
+  set best_odb $odb
+  set best_report $report
+  lassign [repair_read_report $report] best
+  file mkdir [file dirname $stem] [file dirname $work]
+  for {set round 1} {$round <= [llength $margins] && $best} {incr round} {
+    set margin [lindex $margins [expr {$round - 1}]]
+    set out_odb ${work}_$round.odb
+    set out_report ${stem}_$round.rpt
+    set result ${work}_$round.result
+    set log ${work}_$round.log
+    file delete -force $out_odb $out_report $result $log
+    puts "repair round $round: a session of its own on $best_odb, margin $margin um, log $log"
+    set failed [catch {exec env REPAIR_ODB=$best_odb REPAIR_REPORT=$best_report \
+      REPAIR_ROUND=$round REPAIR_MARGIN=$margin REPAIR_OUT_ODB=$out_odb \
+      REPAIR_OUT_REPORT=$out_report REPAIR_RESULT=$result \
+      openroad -no_init -exit -threads $threads flow/slice/repair_round.tcl > $log 2>@1} message]
+    if {$failed || ![file exists $result]} {
+      puts "MISS: repair round $round stopped before its result ($message), see $log;\
+        the next round starts from $best_odb"
+      continue
+    }
+    set source [open $result]
+    set figures [string trim [read $source]]
+    close $source
+    if {![regexp {^nets ([0-9]+) violations ([0-9]+)$} $figures -> nets left]} {
+      error "$result reads '$figures', not nets N violations M"
+    }
+    if {!$nets} {
+      puts "repair round $round: no signal net within $margin um of the violations"
+      continue
+    }
+    if {![file exists $out_odb]} {
+      error "repair round $round routed $nets nets but saved no $out_odb"
+    }
+    puts "repair round $round: $nets signal nets routed again, $left violations left, see $out_report"
+    if {$left < $best} {
+      set best $left
+      set best_odb $out_odb
+      set best_report $out_report
+    }
+  }
+  list $best $best_odb
 }

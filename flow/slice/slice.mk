@@ -45,7 +45,9 @@ SLICE_CTS_STAMP := $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_po
 SLICE_GROUTE_STAMP := $(call slice_stamp,groute,flow/slice/groute.tcl flow/slice/clock_ports.tcl flow/slice/budget.tcl $(SLICE_CORNERS))
 SLICE_ROUTE_STAMP := $(call slice_stamp,route,flow/slice/route.tcl $(SLICE_CORNERS))
 SLICE_ECO_STAMP := $(call slice_stamp,eco,flow/slice/eco.tcl flow/slice/budget.tcl flow/slice/time_in.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
-SLICE_TRIM_STAMP := $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/repair.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS))
+SLICE_TRIM_FILES := flow/slice/trim_common.tcl flow/slice/repair.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS)
+SLICE_TRIM_STAMP := $(call slice_stamp,trim,flow/slice/trim.tcl $(SLICE_TRIM_FILES))
+SLICE_TRIM_REPAIR_STAMP := $(call slice_stamp,trim_repair,flow/slice/trim_repair.tcl flow/slice/repair_round.tcl $(SLICE_TRIM_FILES))
 SLICE_SWAP_STAMP := $(call slice_stamp,swap,flow/slice/swap.tcl flow/slice/time_in.tcl flow/slice/budget.tcl flow/common/extract_session.tcl $(SLICE_CORNERS) $(SLICE_SHIFT_SDC))
 SLICE_LEAVES_STAMP := $(call slice_stamp,leaves,flow/slice/leaves.tcl flow/slice/repair.tcl flow/common/extract_session.tcl)
 SLICE_FINAL_STAMP := $(call slice_stamp,final,flow/slice/final.tcl flow/common/open.tcl)
@@ -131,10 +133,14 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb $(SLICE_ECO_STAMP)
 	$(call slice_stage,eco)
 
 # Hold buffers out of time_in paths that the ECO's full route left short
-# of setup, a route of the whole slice when one came out, and rounds of
-# repair of the violations that the route left.
-$(SLICE_BUILD)/trimmed.odb: $(SLICE_BUILD)/eco.odb $(SLICE_TRIM_STAMP)
+# of setup, and a route of the whole slice when one came out.
+$(SLICE_BUILD)/trim_route.odb: $(SLICE_BUILD)/eco.odb $(SLICE_TRIM_STAMP)
 	$(call slice_stage,trim)
+
+# Rounds of repair of the violations that the trim's route left, each round
+# in a session of its own.
+$(SLICE_BUILD)/trimmed.odb: $(SLICE_BUILD)/trim_route.odb $(SLICE_TRIM_REPAIR_STAMP)
+	$(call slice_stage,trim_repair)
 
 # Threshold swaps on the trimmed route, which keep every wire.
 $(SLICE_BUILD)/swapped.odb: $(SLICE_BUILD)/trimmed.odb $(SLICE_SWAP_STAMP)

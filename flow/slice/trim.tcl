@@ -1,42 +1,4 @@
-source flow/common/corners.tcl
-source flow/slice/plan.tcl
-source flow/slice/budget.tcl
-source flow/slice/time_in.tcl
-source flow/slice/repair.tcl
-set sdc constraints/wpf_slice_func.sdc
-set ::clock_tree_built 1
-set eco_dir build/wpf_slice/eco
-set reports build/wpf_slice/reports
-file mkdir $eco_dir $reports
-set threads 8
-set_thread_count $threads
-
-proc extract {odb name} {
-  global eco_dir threads
-  set spef [file normalize $eco_dir/$name.spef]
-  file delete $spef
-  if {[catch {exec env EXTRACT_ODB=[file normalize $odb] EXTRACT_SPEF=$spef \
-      openroad -exit -no_init -threads $threads flow/common/extract_session.tcl \
-      > $eco_dir/extract_$name.log 2>@1} message] || ![file exists $spef]} {
-    error "extraction of $odb failed, see $eco_dir/extract_$name.log: $message"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc time_in_figures {label} {
-  set setup 1e30
-  set hold 1e30
-  foreach end [time_in_endpoints] {
-    set pin [get_pins $end]
-    set setup [expr {min($setup, [time_in_slack $pin slow max])}]
-    set hold [expr {min($hold, [time_in_slack $pin fast min])}]
-  }
-  puts [format "%s: time_in setup at slow %.1f ps, hold at fast %.1f ps; all paths: setup %.1f ps, hold %.1f ps" \
-    $label $setup $hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
-}
+source flow/slice/trim_common.tcl
 read_db build/wpf_slice/eco.odb
 set block [ord::get_db_block]
 
@@ -164,36 +126,11 @@ if {[llength $removed]} {
   set route kept
 }
 
-# REPAIR
-# The route's violations are repaired in rounds (flow/slice/repair.tcl) in
-# the route's own session, where every pin's access points are already
-# computed; in a new session on the saved database, repair routes stopped
-# on untouched scan-enable pins without an access point (DRT-1231, run
-# clean_3). The route is saved first, with its report, as trim_route.odb.
-# A violation that the rounds leave stays in the database and is printed as
-# a MISS with its count; sign-off's routing item fails on it.
-if {$route eq "full"} {
-  save_stage build/wpf_slice/trim_route.odb
-  set left 0
-  if {$violations} {
-    set left [repair_route $reports/trim_drc.rpt $reports/trim_repair]
-  }
-  puts "router violations after the repair: $left"
-  if {$left} {
-    puts "MISS: the trim's route keeps $left router violations after the repair rounds,\
-      see the last $reports/trim_repair_*.rpt"
-  }
-}
-global_connect
-save_stage build/wpf_slice/trimmed.odb
-
-# AFTER
-extract build/wpf_slice/trimmed.odb trim_after
-read_sdc $sdc
-time_in_budget $sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
-time_in_figures after
-time_in_window $reports/trim_time_in_window.rpt
-report_stage trim
+# The route takes over an hour, so it is saved as a stage of its own with
+# the report of its violations, and the repair stage (trim_repair.tcl)
+# starts from it, each of its rounds in a session of its own.
+# trim_route.txt tells that stage whether this one routed.
+set status [open $reports/trim_route.txt w]
+puts $status $route
+close $status
+save_stage build/wpf_slice/trim_route.odb

@@ -158,17 +158,22 @@ figure and cause. Release 1.0 carries its own figures
   top's swap stage added after its ECO). `make signoff` from a clean
   checkout of commit 968e5db stopped with exit 2 in the slice's trim stage
   on two machines: one router violation was left after the repair, and
-  neither level reached sign-off. The trim stage now repairs its route's
-  violations in up to three widening rounds in the route's own session,
-  and a violation that the rounds leave goes on to sign-off's routing item
-  as a miss instead of stopping the flow. Run clean_3 (`make` from an
-  empty build folder on a new machine) repeated slice_route_13 through the
-  ECO and the trim's first route iterations and was stopped at the
-  session's end; in it, repair routes started in a new session on a copy
-  of the ECO database stopped twice on scan-enable pins without an access
-  point (DRT-1231) that they had not touched, which is why the rounds stay
-  in the route's session. The rest of the slice, the top, both sign-off
-  runs and the own checks have not run from an empty folder
+  neither level reached sign-off. The trim's route and its repair are now
+  two stages: the repair reads the saved route and runs up to three
+  widening rounds, each in a session of its own, as slice_route_13's
+  repair of its one short was run (it left no violation there, where the
+  same route in the route's own session left one in the failing runs). A
+  violation that the rounds leave, or a round that stops, is printed as a
+  miss and goes on to sign-off's routing item instead of stopping the
+  flow. Run clean_3 (`make` from an empty build folder on a new machine)
+  repeated slice_route_13 through the ECO and the trim's first route
+  iterations and was stopped at the session's end; in it, repair routes
+  started in a new session on a copy of the ECO database stopped twice on
+  scan-enable pins without an access point (DRT-1231) that they had not
+  touched, which the rounds meet by routing again without that cell's
+  wires, up to four routes a round. The trim and its repair have not yet
+  run on the slice in this flow; the rest of the slice, the top, both
+  sign-off runs and the own checks have not run from an empty folder
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
   3 and 7 into the four sequencer stages), so no report shows the bus
