@@ -518,3 +518,12 @@ Runs
      - 0
      - 0 after the route and after the ECO
      - as slice_route_13
+   * - clean_4 (slice)
+     - wpf_slice
+     - ``make`` from an empty build folder on a new machine, synthesis through the ECO, then the trim's route and its repair stage on the flow of b5210e0 (round 1 in a session of its own: 1 violation to 0); every compared figure equals slice_route_13's
+     - -5.2 (trim repair, slow, as slice_route_13)
+     - not compared
+     - -7.4 (trim repair, fast, as slice_route_13)
+     - 0
+     - 0 after the route, the ECO and the trim repair
+     - as slice_route_13

@@ -160,20 +160,18 @@ figure and cause. Release 1.0 carries its own figures
   on two machines: one router violation was left after the repair, and
   neither level reached sign-off. The trim's route and its repair are now
   two stages: the repair reads the saved route and runs up to three
-  widening rounds, each in a session of its own, as slice_route_13's
-  repair of its one short was run (it left no violation there, where the
-  same route in the route's own session left one in the failing runs). A
-  violation that the rounds leave, or a round that stops, is printed as a
-  miss and goes on to sign-off's routing item instead of stopping the
-  flow. Run clean_3 (`make` from an empty build folder on a new machine)
-  repeated slice_route_13 through the ECO and the trim's first route
-  iterations and was stopped at the session's end; in it, repair routes
-  started in a new session on a copy of the ECO database stopped twice on
-  scan-enable pins without an access point (DRT-1231) that they had not
-  touched, which the rounds meet by routing again without that cell's
-  wires, up to four routes a round. The trim and its repair have not yet
-  run on the slice in this flow; the rest of the slice, the top, both
-  sign-off runs and the own checks have not run from an empty folder
+  widening rounds, each in a session of its own, and keeps the database
+  with the fewest violations; a violation that the rounds leave, or a
+  round that stops, is printed as a miss and goes on to sign-off's
+  routing item instead of stopping the flow. In run clean_4 (`make` from
+  an empty build folder on a new machine, commit b5210e0) the slice
+  repeated slice_route_13 through the trim, whose route left the same
+  short, and the repair's first round left 0 violations. The wider rounds
+  are not shown to help: on a copy of the route stage's database with
+  that short written as its report, rounds 1 and 2 stopped on pins
+  without an access point (DRT-1231) that they had not touched and ended
+  with 44 and 1,546 violations, so the stage kept the copy's one. The slice's later stages, the top, both sign-off runs
+  and the own checks have not yet run from an empty folder in this flow
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
   3 and 7 into the four sequencer stages), so no report shows the bus
