@@ -37,7 +37,9 @@ folder, with the slice stages at 8 threads as pinned:
 - ``make -j2 build/wpf_slice/eco.odb top-synth`` on b956421 from there
   (the stages up to the ECO are the same at b5210e0);
 - ``make build/wpf_slice/trim_route.odb`` on commit b5210e0;
-- ``make signoff`` on commit b5210e0 from there.
+- ``make signoff`` on commit b5210e0 from there (commit 351eea9, which
+  adds only this record's first part, landed while it ran), stopped at
+  08:24 in the top's ECO stage, at the session's end.
 
 Stages
 ------
@@ -96,6 +98,33 @@ time.
        iteration and 0 at the end (13 minutes); ``trimmed.odb`` from it;
        after: time_in setup at slow -5.2 ps, hold at fast -7.4 ps, as
        slice_route_13
+   * - swap
+     - 07:01
+     - 15 minutes
+     - 3 capture registers to SLVT (time_now[3], [22] and [39]), 12
+       time_in cells slowed for hold, 0 slew violations; setup -5.2 ps,
+       hold +2.0 ps, as slice_route_13
+   * - clock leaves
+     - 07:17
+     - 16 minutes
+     - 3 leaf buffers moved, 2 registers to another leaf, 0 router
+       violations; worst register clock slew at TT 52.2 ps (u_payload
+       q[27]), 0 pins over 55 ps, as slice_route_13
+   * - final, GDS, extraction, views
+     - 07:22
+     - 5 minutes
+     - not compared
+   * - slice sign-off (3 threads, beside the top's stages)
+     - 08:18
+     - 56 minutes
+     - SIGNOFF PASS wpf_slice, 28 passed; setup +4.7 ps, hold +1.9 ps,
+       as slice_route_13 and runs/signoff.csv (``--record`` left that
+       file unchanged)
+   * - top: floorplan to detailed route (12 threads)
+     - 08:19
+     - 57 minutes
+     - detailed route with 0 violations; the top's ECO was stopped at
+       08:24
 
 From the repair stage's log (``build/wpf_slice/logs/trim_repair.log``)::
 
@@ -147,6 +176,11 @@ What it shows and what it doesn't
   with its round in a session of its own, leaves 0 router violations, so
   ``make signoff`` passes the stage where the customer's runs of 968e5db
   stopped.
-- Not shown at this record's commit: the stages from the swap on, the
-  top's stages past synthesis, both sign-off runs and the own checks,
-  which ``make signoff`` was running when it was written.
+- The slice from an empty folder to SIGNOFF PASS in one ``make
+  signoff``, with the figures that runs/signoff.csv records for it.
+- Not shown: the top's ECO, swap, final and GDS, the top's sign-off run,
+  the flat timing and the other own checks, so ``make signoff`` from a
+  clean checkout is not yet shown to run to its end, and the exit
+  criterion's one clean build stays open. The top's stages start from the
+  slice's views and took 57 minutes to the route here; the top's sign-off
+  took about 2.5 hours on the previous machine.

@@ -520,10 +520,10 @@ Runs
      - as slice_route_13
    * - clean_4 (slice)
      - wpf_slice
-     - ``make`` from an empty build folder on a new machine, synthesis through the ECO, then the trim's route and its repair stage on the flow of b5210e0 (round 1 in a session of its own: 1 violation to 0); every compared figure equals slice_route_13's
-     - -5.2 (trim repair, slow, as slice_route_13)
-     - not compared
-     - -7.4 (trim repair, fast, as slice_route_13)
+     - ``make`` from an empty build folder on a new machine, synthesis through the ECO, then ``make signoff`` on the flow of b5210e0: trim repair round 1 in a session of its own (1 violation to 0), the slice to SIGNOFF PASS (28 passed), the top to its detailed route (0 violations), stopped in the top's ECO; every compared figure equals slice_route_13's
+     - +4.7 (sign-off, SS, as slice_route_13)
      - 0
-     - 0 after the route, the ECO and the trim repair
+     - +1.9 (sign-off, FF, as slice_route_13)
+     - 0
+     - 0 after the route, the ECO and the trim repair; sign-off DRC pass
      - as slice_route_13

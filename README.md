@@ -170,8 +170,12 @@ figure and cause. Release 1.0 carries its own figures
   are not shown to help: on a copy of the route stage's database with
   that short written as its report, rounds 1 and 2 stopped on pins
   without an access point (DRT-1231) that they had not touched and ended
-  with 44 and 1,546 violations, so the stage kept the copy's one. The slice's later stages, the top, both sign-off runs
-  and the own checks have not yet run from an empty folder in this flow
+  with 44 and 1,546 violations, so each next round started again from
+  the copy with its one. The same run went on to SIGNOFF PASS of wpf_slice (28 passed, setup
+  +4.7 ps, hold +1.9 ps, as runs/signoff.csv) and through the top's
+  detailed route (0 violations), and was stopped in the top's ECO at the
+  session's end: the top's later stages, its sign-off run and the own
+  checks have not yet run from an empty folder in this flow
 - the crossing breadth of the old `hit_entry` entry: on top_route_18's
   netlist the bus entry and the bit entry take the same 32 crossings (bits
   3 and 7 into the four sequencer stages), so no report shows the bus
